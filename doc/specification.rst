@@ -1,0 +1,191 @@
+Specification of the CES block
+==============================
+
+The CES block is the circuit-emulation engine of a utility and railway access chip. It packs the bytes of up to
+``CIRCUITS`` (32) E1, T1 or VT circuits from the framers into pseudowire packets for the MPLS fabric, and it checks,
+buffers and plays out the packets that come back. Its ACR engine recovers each circuit's service clock from packet
+arrival times and sends a frequency word per circuit to the neighbor's NCO bank. Everything runs on ``clk_core``
+(77.76 MHz, 12.860 ns, exactly 9,720 cycles per 125 us frame) except the APB slave on ``pclk``.
+
+The level is ``ces_top``, built flat in sky130hd on the approved cell list, with ten SRAM macros. What the ports and
+registers show is specified in the interface note (Interface of the CES block). This note covers how the block is
+built: units, pipelines, memories, clocks, resets, test and floorplan.
+
+Sizing
+------
+
+``CIRCUITS`` is legal from 24 to 32 and is checked at elaboration. The packing pair fixes the upper end: two macros hold
+4 KB, which is 32 circuits at 64 bytes per half. The requirements allow up to 40 circuits after trial synthesis, but at
+33 or more a 64-byte payload no longer fits, so we keep the range at 24 to 32 and size the design at 32. The jitter
+depth per circuit is D = 8 x floor(1536 / (8 x CIRCUITS)) words of 64 bits (48 words, 384 B or 1.5 ms of E1, at 32).
+
+Units
+-----
+
+==================  ==========================================================================  ==================
+Module              Job                                                                         Memories
+==================  ==========================================================================  ==================
+ces_segmenter       timeslot intake, frame alignment, byte writes, per-half sequence and stamp  packing (port 0)
+ces_packetizer      queue of full halves, header beats, payload beats, skid buffer              packing (port 1)
+ces_reassembler     header checks, classification, acquisition, jitter writes, counters         context, jitter p0
+ces_playout         request pipeline, slot states, byte select, loss, depth adaptation          jitter (port 1)
+ces_acr             delay, window minimum, PI filter, reference advance, frequency words        ACR state
+ces_regs            configuration, derived sizes, counter reads, memory clear, APB core side    context (via reassembler)
+ces_apb             APB3 slave on pclk and the pclk side of the handshake
+ces_timebase        32-bit cycle counter
+wrappers            ces_sram_512x32, ces_sram_256x32, ces_clock_gate, ces_sync, ces_reset_sync
+==================  ==========================================================================  ==================
+
+The SRAM wrappers are instantiated in ``ces_top`` so that the floorplan finds the macros by instance name. Each
+wrapper registers the read data of each port at the rising edge after the macro's falling-edge output, so an address
+presented in cycle t gives data in the wrapper's register in cycle t + 2.
+
+Memories
+--------
+
+All ten macros are the kit's 1RW+1R OpenRAM blocks. Port 0 writes (the context memory also serves APB counter reads on
+port 0), port 1 reads. A read and a write of the same address in one cycle give undefined read data, so every unit
+forwards instead.
+
+==========  ==================================  =====  ============================================================
+Group       Macro                               Count  Organization
+==========  ==================================  =====  ============================================================
+jitter      sky130_sram_2kbyte_1rw1r_32x512_8   6      three 64-bit pairs, word w of 1,536 in pair w / 512, row
+                                                       w mod 512. Circuit c owns words c x D to c x D + D - 1
+packing     sky130_sram_2kbyte_1rw1r_32x512_8   2      one 64-bit pair, row {circuit, half, word[2:0]}, byte masks
+context     sky130_sram_1kbyte_1rw1r_32x256_8   1      row {circuit, word[2:0]}
+ACR state   sky130_sram_1kbyte_1rw1r_32x256_8   1      row {circuit, word[2:0]}, words 0 to 3 used
+==========  ==================================  =====  ============================================================
+
+Context words: 0 holds the expected sequence number e (15:0), the late run (19:16) and the outside flag (20). Word 1 is
+not used. Words 2 to 7 are the counters RX_ACCEPTED, RX_LOST, RX_LATE, RX_DUPLICATE, RX_MISORDERED and RX_DROPPED.
+
+ACR words: 0 holds the window minimum m (23:0), 1 the reference r, 2 the integrator bits 31:0, and 3 the window count
+(31:24) with the integrator bits 47:32 (15:0).
+
+Slot s of circuit c starts at jitter word c x D + s x S. The slot states (two bits each), the acquired bits and the
+playout state are flops, because the classifier and the playout both need them in one cycle.
+
+Egress pipeline
+---------------
+
+Edge 0 is the rising edge that takes the second header beat. The circuit is known from the SSRC there, the range,
+enable and base checks are made, and the arrival time is sampled.
+
+=====  ====================================================================================================
+Edge   Reassembler and ACR
+=====  ====================================================================================================
+-1     first header beat registered (sequence number q)
+0      second header beat registered: circuit, timestamp, arrival time, header checks
+1      context word 0 address presented (port 1). ACR: delay x registered, reference address presented
+2      playout state of the circuit sampled (v, playing slot, slot states), forwarding compared
+3      context word 0 in its register. Classification and slot index. Slot made filling (or s0 for re-centre)
+4      first payload word written into its slot, from the four-beat delay line
+5-8    ACR writes (window minimum, integrator low, integrator high with count, reference) on port 0
+last   well-formed check; slot full or empty; context word 0 and one counter written back
+=====  ====================================================================================================
+
+Payload beats wait in a four-beat delay line so that the first word is written with its slot address known. The
+jitter write data is registered in the south band and again at its write channel.
+
+Forwarding. A packet of the same circuit can take its second header beat 7 cycles after the previous one's, which is
+before the previous one's context write lands. The reassembler therefore keeps the last written context word 0 and its
+circuit, and the playout state and slot states are read live from flops in the cycle of classification, with the
+classifier's and the playout's writes to one slot in one cycle resolved in favour of the playout (a lost turn). The
+counters are updated by a read-modify-write engine on spare port cycles, with a small queue, so that a counter read
+by APB is at most 32 cycles behind.
+
+ACR schedule. The four state reads leave at edges 1 to 4 on port 1, and the writes at edges 5 to 8 on port 0. The writes
+do not wait for the last beat, which for an 8-beat payload arrives at edge 8 at the earliest and later if
+``psn_in_valid`` pauses. The old words are kept in an undo register, and if the last beat proves the packet malformed
+the old words are written back and placed in the forwarding register, and no frequency word is sent. A same-circuit
+update 7 cycles later takes its state from the forwarding register. The 48-bit integrator add with saturation and the
+forwarding select is one cycle, written as a parallel-prefix adder. The product u x frames is formed in its own cycle
+ahead of the reference subtraction.
+
+A header that fails its checks, or a classification other than accepted, ends the update before any write, and its
+remaining read slots are given up at once.
+
+Closed ACR loop. The far end stamps packets with its own service clock, so arrival minus stamp drifts with the
+frequency offset. The frequency word only steers the neighbor's NCO, which affects neither term. We therefore advance
+the reference by the phase that the sent correction u builds up over the window (step 6 of the ACR update in the
+interface note), so the error compares the measured delay with the phase of the recovered clock, and the loop settles
+with u equal to the offset. The reference is loaded from the delay at every re-centring, so two ends with unrelated
+counters start with no error.
+
+Playout pipeline
+----------------
+
+=====  ====================================================================================================
+Edge   Playout
+=====  ====================================================================================================
+0      request registered (circuit, fsync)
+1      circuit's playout state read from flops, forwarding from the request in flight
+2      next state written back; jitter word address presented to the pair
+4      jitter word in its capture register beside the pair (the read has half a period after the falling edge)
+5      byte selected next to the read ports
+6-7    byte registered twice on its way to the south band
+8      ts_out_data
+=====  ====================================================================================================
+
+Back-to-back requests for one circuit are forwarded. A turn begin examines the slot state, and the classifier sees the
+sequence being played and the playing slot in the same flops.
+
+Ingress pipeline
+----------------
+
+A timeslot byte is registered, the circuit's byte position is read from flops (with forwarding for a byte of the same
+circuit in the next cycle), and the byte is written with a one-hot mask into the packing pair through one register
+stage at the write port. A complete half is queued with its circuit and half. Each half has its own sequence number and
+timestamp registers, loaded when the half starts to fill, so the header of a queued half stays right while the circuit
+goes on. The packetizer sends two header beats from flops and the payload from port 1 at one beat per cycle, with a
+two-entry skid buffer for ``psn_out_ready``, and hands the half back after its last payload word is read.
+
+Configuration
+-------------
+
+Configuration lives in ``ces_regs`` flops. Per circuit: enable, timeslots, frames, payload type, idle pattern and
+target, with P, S and K derived once at the write (one shared multiplier), so no unit multiplies per cycle. Global:
+SSRC base, nominal frequency word, ACR gains and window, playout window and adaptation. Each circuit's register bank
+is clocked through its own ``ces_clock_gate``. An enable sends a one-cycle clear for that circuit to the segmenter,
+packetizer, reassembler, playout and ACR. A disable tells the packetizer to discard the circuit's queued halves.
+
+Clocks and modes
+----------------
+
+============  ==============  ===============  ==============================
+Clock         Period (func)   Period (shift)   Uncertainty setup / hold
+============  ==============  ===============  ==============================
+clk_core      12.860 ns       50 ns            0.4 / 0.05 ns
+pclk          20 ns           50 ns            0.6 / 0.05 ns
+============  ==============  ===============  ==============================
+
+Modes are ``func`` and ``shift``. In shift ``scan_en`` is 1 by case analysis and both clocks run at 20 MHz.
+
+Two things cross between the clocks:
+
+- The APB handshake, a four-phase request and acknowledge through ``ces_sync``. The address, write flag and write data
+  are held stable from before the request rises until the acknowledge is seen, and the read data and error flag from
+  before the acknowledge rises until the request falls. A new request is raised only while the synchronized
+  acknowledge is low. The handshake synchronizers have no reset, so a reset of either side alone returns both sides
+  to idle without a false access.
+- The core-ready level into pclk, through its own ``ces_sync``.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are synchronized into their own domains by ``ces_reset_sync`` (two flops), and every flop
+uses a synchronous reset because the list has no flop with an asynchronous set or reset. After a core reset a counter
+sweeps the 256 rows of the context and ACR memories with zeros, and the core is ready when it ends. The minimum lengths
+follow from the synchronizers: ``rst_n`` must cover its own two-flop synchronizer and two cycles of margin (4 cycles),
+and ``presetn`` its synchronizer, the two stages of the acknowledge synchronizer and the handshake's round trip back to
+idle (6 ``pclk`` cycles). The core-ready level stays low through the 256-cycle clear, so the pclk side always sees a
+core reset, however short.
+
+Test
+----
+
+Full scan with eight chains: seven on ``clk_core`` and one on ``pclk``, stitched by location after global placement.
+The list has no lockup latch, so no chain crosses clocks, and none ends on a synchronizer's first stage. ``scan_in``,
+``scan_out`` and ``scan_en`` are ports of the RTL, with ``scan_out`` driven low there until the flow stitches the
+chains. The clock gates take ``scan_en`` on their SCE pin.
