@@ -1,0 +1,16 @@
+// Clock gate for one register bank, forced open while scan shifts.
+module ces_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  sky130_fd_sc_hd__sdlclkp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
