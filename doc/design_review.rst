@@ -63,7 +63,7 @@ named by their plusargs (see the testbench note in the README). Rows S1 to S4 co
    * - R10
      - Five state words need five reads and writes, so the last write misses the 8-cycle bound.
      - serious
-     - Four words, reads at edges 1 to 4, writes at edges 5 to 8.
+     - Four words, reads at edges 1 to 3 on both ports, writes at edges 5 to 8.
      - Assertion in ces_acr, ``test=acr``, placed timing of the integrator loop.
    * - R11
      - Read-address pins sit on the east edge and both long faces, far from the channel that the plan gave them.

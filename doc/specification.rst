@@ -60,8 +60,8 @@ ACR state   sky130_sram_1kbyte_1rw1r_32x256_8   1      row {circuit, word[2:0]},
 Context words: 0 holds the expected sequence number e (15:0), the late run (19:16) and the outside flag (20). Word 1 is
 not used. Words 2 to 7 are the counters RX_ACCEPTED, RX_LOST, RX_LATE, RX_DUPLICATE, RX_MISORDERED and RX_DROPPED.
 
-ACR words: 0 holds the window minimum m (23:0), 1 the reference r, 2 the integrator bits 31:0, and 3 the window count
-(31:24) with the integrator bits 47:32 (15:0).
+ACR words: 0 holds the window count (31:24) with the window minimum m (23:0), 1 the reference r, 2 the integrator
+bits 31:0, and 3 the integrator bits 47:32 (15:0).
 
 Slot s of circuit c starts at jitter word c x D + s x S. The slot states (two bits each), the acquired bits and the
 playout state are flops, because the classifier and the playout both need them in one cycle.
@@ -77,11 +77,13 @@ Edge   Reassembler and ACR
 =====  ====================================================================================================
 -1     first header beat registered (sequence number q)
 0      second header beat registered: circuit, timestamp, arrival time, header checks
-1      context word 0 address presented (port 1). ACR: delay x registered, reference address presented
-2      playout state of the circuit sampled (v, playing slot, slot states), forwarding compared
-3      context word 0 in its register. Classification and slot index. Slot made filling (or s0 for re-centre)
+1      context word 0 address presented (port 1). ACR: delay x registered, window word read (port 1)
+2      playout state of the circuit sampled (v, playing slot, slot states), forwarding compared. ACR: reference
+       read (port 1) and integrator low word read (port 0)
+3      context word 0 in its register. Classification and slot index. Slot made filling (or s0 for re-centre).
+       ACR: integrator high word read (port 1)
 4      first payload word written into its slot, from the four-beat delay line
-5-8    ACR writes (window minimum, integrator low, integrator high with count, reference) on port 0
+5-8    ACR writes (window count and minimum, integrator low, integrator high, reference) on port 0
 last   well-formed check; slot full or empty; context word 0 and one counter written back
 =====  ====================================================================================================
 
@@ -95,7 +97,11 @@ classifier's and the playout's writes to one slot in one cycle resolved in favou
 counters are updated by a read-modify-write engine on spare port cycles, with a small queue, so that a counter read
 by APB is at most 32 cycles behind.
 
-ACR schedule. The four state reads leave at edges 1 to 4 on port 1, and the writes at edges 5 to 8 on port 0. The writes
+ACR schedule. The four state reads leave at edges 1 to 3, the integrator's low word on port 0 and the others on port 1,
+so that the error and its two shifted copies are registered at edge 4 and the new integrator at edge 5. The writes
+leave at edges 5 to 8 on port 0, in the order window word, integrator low, integrator high, reference. A port 0 read
+at edge 2 never meets a write of the update 7 cycles earlier, whose last write is at its edge 8. Port 0 reads take
+precedence over the writes of an undo, which then wait a cycle. The writes
 do not wait for the last beat, which for an 8-beat payload arrives at edge 8 at the earliest and later if
 ``psn_in_valid`` pauses. The old words are kept in an undo register, and if the last beat proves the packet malformed
 the old words are written back and placed in the forwarding register, and no frequency word is sent. A same-circuit
@@ -104,7 +110,8 @@ forwarding select is one cycle, written as a parallel-prefix adder. The product 
 ahead of the reference subtraction.
 
 A header that fails its checks, or a classification other than accepted, ends the update before any write, and its
-remaining read slots are given up at once.
+remaining read slots are given up at once. The ACR's window word is read one edge before the verdict and its other
+words on the edges around it, so a refused packet costs at most three reads.
 
 Closed ACR loop. The far end stamps packets with its own service clock, so arrival minus stamp drifts with the
 frequency offset. The frequency word only steers the neighbor's NCO, which affects neither term. We therefore advance
@@ -134,12 +141,14 @@ sequence being played and the playing slot in the same flops.
 Ingress pipeline
 ----------------
 
-A timeslot byte is registered, the circuit's byte position is read from flops (with forwarding for a byte of the same
-circuit in the next cycle), and the byte is written with a one-hot mask into the packing pair through one register
+A timeslot byte is registered, the circuit's byte position is read from flops and updated in the same cycle (so a byte
+of the same circuit in the next cycle needs no forwarding), and the byte is written with a one-hot mask into the packing pair through one register
 stage at the write port. A complete half is queued with its circuit and half. Each half has its own sequence number and
 timestamp registers, loaded when the half starts to fill, so the header of a queued half stays right while the circuit
-goes on. The packetizer sends two header beats from flops and the payload from port 1 at one beat per cycle, with a
-two-entry skid buffer for ``psn_out_ready``, and hands the half back after its last payload word is read.
+goes on. The sequence number and timestamp advance at a packet's last byte, for sent and dropped packets alike. The
+packetizer sends two header beats from flops and the payload from port 1 at one beat per cycle, with a skid buffer
+of three beats besides the output register (four beats are in flight between the registered read address and the
+output), and hands the half back after its last payload word is read.
 
 Configuration
 -------------
