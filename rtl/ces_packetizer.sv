@@ -417,14 +417,25 @@ module ces_packetizer #(
     end
   end
 
+  // Keep and last are control outputs, so they are reset and never shift in
+  // an unknown value; the data needs no reset.
   for (genvar j = 0; j < 3; j++) begin : g_entry
     always_ff @(posedge clk) begin
       if (load_here[j]) begin
         out_data[j] <= beat_data;
+      end else if (transfer && j < 2) begin
+        out_data[j] <= out_data[(j+1)%3];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_keep[j] <= '0;
+        out_last[j] <= 1'b0;
+      end else if (load_here[j]) begin
         out_keep[j] <= beat_keep;
         out_last[j] <= capture_last;
       end else if (transfer && j < 2) begin
-        out_data[j] <= out_data[(j+1)%3];
         out_keep[j] <= out_keep[(j+1)%3];
         out_last[j] <= out_last[(j+1)%3];
       end

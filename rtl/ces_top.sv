@@ -486,8 +486,10 @@ module ces_top #(
 
   // ACR STATE MEMORY
   logic        acr_p0_enable;
+  logic        acr_p0_write;
   logic [7:0]  acr_p0_row;
   logic [31:0] acr_p0_wdata;
+  logic [31:0] acr_p0_rdata;
   logic        acr_p1_enable;
   logic [7:0]  acr_p1_row;
   logic [31:0] acr_p1_rdata;
@@ -495,11 +497,11 @@ module ces_top #(
   ces_sram_256x32 u_acr_state (
     .clk        (clk_core),
     .p0_enable  (acr_p0_enable),
-    .p0_write   (1'b1),
+    .p0_write   (acr_p0_write),
     .p0_mask    (4'hf),
     .p0_address (acr_p0_row),
     .p0_wdata   (acr_p0_wdata),
-    .p0_rdata   (),
+    .p0_rdata   (acr_p0_rdata),
     .p1_enable  (acr_p1_enable),
     .p1_address (acr_p1_row),
     .p1_rdata   (acr_p1_rdata)
@@ -526,8 +528,10 @@ module ces_top #(
     .acr_end          (acr_end),
     .acr_end_good     (acr_end_good),
     .acr_p0_enable    (acr_p0_enable),
+    .acr_p0_write     (acr_p0_write),
     .acr_p0_row       (acr_p0_row),
     .acr_p0_wdata     (acr_p0_wdata),
+    .acr_p0_rdata     (acr_p0_rdata),
     .acr_p1_enable    (acr_p1_enable),
     .acr_p1_row       (acr_p1_row),
     .acr_p1_rdata     (acr_p1_rdata),
