@@ -1,7 +1,4 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh scripts/approved_cells.tcl [OUT_DIR]
-# Writes approved.txt, dont_use.mk and removed.tsv (default OUT_DIR build/cells).
-
 set out_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/cells"}]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set prefix sky130_fd_sc_hd__
@@ -35,8 +32,8 @@ foreach corner $corners {
 }
 
 # RULES
-# The five removal rules, first match wins. A drive suffix counts only on a
-# cell with an output, because decap_12 and fill_8 give a width there.
+# The first rule that matches gives the reason. A drive suffix counts only on
+# a cell with an output, because decap_12 and fill_8 give a width there.
 proc removal {name body} {
     # Scan cells repeat their pins in a test_cell group, so cut it out.
     if {[regexp -indices {\mtest_cell \(\)\s*\{} $body group]} {

@@ -1,8 +1,4 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh scripts/check_cells.tcl [-list FILE] [-config TOML] NETLIST.v|DESIGN.odb
-# Fails, listing the offenders, when an instance's master is neither on the
-# approved list nor a macro of the sign-off configuration.
-
 set list_file build/cells/approved.txt
 set config signoff/ces_top.toml
 set design ""
@@ -14,7 +10,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     }
 }
 if {$design eq "" || ![file exists $design]} {
-    puts stderr "check_cells: no netlist or database '$design'"
+    puts stderr {usage: tclsh scripts/check_cells.tcl [-list FILE] [-config TOML] NETLIST.v|DESIGN.odb}
     exit 2
 }
 

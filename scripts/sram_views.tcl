@@ -1,8 +1,5 @@
 #!/usr/bin/env tclsh
-# Usage: tclsh scripts/sram_views.tcl [OUT_DIR]
-# Writes run-time Liberty and LEF copies of the SRAM macros (default OUT_DIR build/sram).
-
-set out_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/sram"}]
+set out_dir [expr {[llength $argv] ? [lindex $argv 0] : "build/flow/sram"}]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set macros {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 file mkdir $out_dir

@@ -22,6 +22,7 @@ module cells_on_list (clk, scan_en, a, b, c, d, q, y);
   sky130_fd_sc_hd__tapvpwrvgnd_1 u_tap ();
   sky130_fd_sc_hd__decap_12 u_decap ();
   sky130_fd_sc_hd__fill_1 u_fill ();
-  sky130_sram_1kbyte_1rw1r_32x256_8 u_ram (.clk0(clk), .csb0(one), .web0(one), .wmask0({4{zero}}), .addr0({8{zero}}),
-    .din0({32{zero}}), .dout0(), .clk1(clk), .csb1(zero), .addr1({b, c, d, a, b, c, d, a}), .dout1(y));
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_ram (.clk0(clk), .csb0(one), .web0(one), .wmask0({zero, zero, zero, zero}),
+    .addr0({a, b, c, d, a, b, c, d}), .din0({a, b, c, d, a, b, c, d, a, b, c, d, a, b, c, d, a, b, c, d, a, b, c, d,
+    a, b, c, d, a, b, c, d}), .dout0(), .clk1(clk), .csb1(zero), .addr1({b, c, d, a, b, c, d, a}), .dout1(y));
 endmodule

@@ -1,0 +1,24 @@
+# DRIVERS
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core pclk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+
+# LOADS
+set_load 0.010 [get_ports {psn_out_data* psn_out_keep* psn_out_last psn_out_valid psn_in_ready freq_* ts_out_data*}]
+set_load 0.020 [get_ports {prdata* pready pslverr scan_out*}]
+
+# TRANSITION
+# The kit's SRAM view limits addr0, wmask0 and addr1 to 0.04 ns, which no cell on the list can drive, and the flow
+# reads a copy without that limit. The pins are held here to 0.5 ns, the macros' own limit on every other input,
+# and the limit is set for the whole design because OpenSTA takes none on an instance pin.
+set_max_transition 0.5 [current_design]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, which stands in at every corner, so their arcs get 10% each way.
+set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells

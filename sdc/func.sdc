@@ -1,0 +1,15 @@
+set constraint_mode func
+set constraint_dir [expr {[info exists ::env(CES_SDC_DIR)] ? $::env(CES_SDC_DIR) : "sdc"}]
+
+source $constraint_dir/clocks.sdc
+source $constraint_dir/environment.sdc
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set apb_clock [at_mean_arrival pclk]
+
+source $constraint_dir/core_ports.sdc
+source $constraint_dir/apb_ports.sdc
+source $constraint_dir/scan_ports.sdc
+source $constraint_dir/reset_ports.sdc
+source $constraint_dir/crossings.sdc
