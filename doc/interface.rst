@@ -217,7 +217,9 @@ service clock is fast makes x fall, E rise, and u rise until the reference r fal
 
 A frequency word leaves with ``freq_valid`` high for one cycle, no earlier than 9 cycles after the second header beat of
 its packet and within 3 cycles after the later of that cycle and the packet's last beat. Words leave in packet order.
-A packet that is not accepted or not well formed changes no ACR state and sends no word.
+A packet that is not accepted or not well formed changes no ACR state and sends no word. A packet whose slot the
+playout takes while it arrives ends as late and also leaves the ACR alone, except when the turn begins exactly at
+the edge that takes its last beat: it is then counted late but still updates the ACR.
 
 Registers
 ---------
@@ -270,8 +272,8 @@ PLAYOUT_CONFIG writes. While the circuit is enabled, a write whose TARGET is not
 and has no effect. IDLE and a valid TARGET take effect at once.
 
 Counters. RX_ACCEPTED to RX_DROPPED live in the context memory and are cleared only by the core's memory clear after
-reset. An event is visible to a counter read that begins at least 32 cycles after the event. For nearer pairs the
-order is free.
+reset. An event is visible to a counter read that begins at least 128 cycles after the event. For nearer pairs the
+order is free. (The bound covers the worst burst, in which every circuit loses a turn in consecutive cycles.)
 
 Where requests meet
 -------------------
@@ -283,7 +285,7 @@ two packets of one circuit 7 cycles apart          the second sees every effect 
 copy of a packet 7 cycles behind it                duplicate, because the slot is already filling
 packet for the slot whose turn begins              the playout wins: the turn is lost, the packet ends as late
 packet behind the sequence being played            late, never stored
-APB counter read and traffic of the circuit        order free within 32 cycles (above)
+APB counter read and traffic of the circuit        order free within 128 cycles (above)
 configuration write and a running circuit          rejected with ``pslverr`` where listed above
 disable while a half of the circuit is leaving     the half is finished, queued halves are discarded
 core reset and an APB access in flight             the access ends with ``pslverr``

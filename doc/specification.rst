@@ -76,12 +76,13 @@ enable and base checks are made, and the arrival time is sampled.
 Edge   Reassembler and ACR
 =====  ====================================================================================================
 -1     first header beat registered (sequence number q)
-0      second header beat registered: circuit, timestamp, arrival time, header checks
-1      context word 0 address presented (port 1). ACR: delay x registered, window word read (port 1)
-2      playout state of the circuit sampled (v, playing slot, slot states), forwarding compared. ACR: reference
-       read (port 1) and integrator low word read (port 0)
-3      context word 0 in its register. Classification and slot index. Slot made filling (or s0 for re-centre).
-       ACR: integrator high word read (port 1)
+0      second header beat registered: circuit, timestamp, arrival time, header checks. Context word 0 address
+       presented (port 1). Playout state of the circuit sampled (v, playing slot)
+1      distance q - v and the slot candidates formed. ACR: delay x registered, window word read (port 1)
+2      context word 0 in its register (or forwarded). Classification from the live playing slot and slot states,
+       so that a turn that advanced in cycles 0 to 2 is seen. Mark (slot made filling, or s0 for re-centre) lands
+       at edge 3. ACR: reference read (port 1) and integrator low word read (port 0)
+3      verdict to the ACR. ACR: integrator high word read (port 1)
 4      first payload word written into its slot, from the four-beat delay line
 5-8    ACR writes (window count and minimum, integrator low, integrator high, reference) on port 0
 last   well-formed check; slot full or empty; context word 0 and one counter written back
@@ -94,8 +95,15 @@ Forwarding. A packet of the same circuit can take its second header beat 7 cycle
 before the previous one's context write lands. The reassembler therefore keeps the last written context word 0 and its
 circuit, and the playout state and slot states are read live from flops in the cycle of classification, with the
 classifier's and the playout's writes to one slot in one cycle resolved in favour of the playout (a lost turn). The
-counters are updated by a read-modify-write engine on spare port cycles, with a small queue, so that a counter read
-by APB is at most 32 cycles behind.
+counters are updated by a read-modify-write engine on spare port cycles, with a four-entry packet queue and a three-bit
+lost count per circuit, so that a counter read by APB is at most 128 cycles behind. Port 0 serves, in order of
+priority, the memory clear, counter writes, context write-back, APB reads and counter reads.
+
+Classification in cycle 2 relies on a turn lasting at least 40 requests, so the playout moves at most one slot between
+the sample in cycle 0 and the mark. A packet whose slot the playout takes while it arrives counts as late. Its ACR
+update still stands when the turn begins at the very edge of its last beat, because the ACR learns the end in the
+following cycle. That packet's arrival time is genuine, so its one effect is a window minimum from a packet that was
+not played.
 
 ACR schedule. The four state reads leave at edges 1 to 3, the integrator's low word on port 0 and the others on port 1,
 so that the error and its two shifted copies are registered at edge 4 and the new integrator at edge 5. The writes
