@@ -147,7 +147,7 @@ played, v, and the expected sequence number e (see Playout). Let d = q - v as a 
 Case                                            Outcome
 ==============================================  =============================================================
 circuit not acquired                            re-centre (below)
-d <= 0, and the circuit's late run is K - 1     re-centre
+d <= 0, and the late run is at least K - 1     re-centre
 d <= 0                                          late: dropped, RX_LATE + 1, late run + 1
 d >= K, and the previous packet was outside     re-centre
 d >= K                                          outside: dropped, RX_DROPPED + 1, outside flag set

@@ -11,9 +11,11 @@ Interface of the CES block (Egress, Playout, Where requests meet) and the pipeli
 ``gcc -O2 -mcx16``, runs it on 4 threads for at most five minutes and fails on an error, a deadlock, a time-out or a
 log without the verifier's pass line. Output goes to ``build/model``.
 
-The message model passes. The pipeline model, kept faithful to the specification as written, fails on the first of
-the three counterexamples below, so ``make model`` fails until the specification is changed and the matching
-constants are set.
+Both models pass as the specification now stands. The pipeline model first failed on counterexample 1 below, and
+then on counterexample 3. The specification was changed for both (Specification of the CES block, Egress pipeline),
+and the constants TAIL_WRITES and RECENTRE_CANCELS are now true by default. With either set false the model still
+shows its counterexample. The pipeline run takes close to the five-minute bound on a loaded machine (279 s), so if
+it grows, the range of sequence numbers that a first header beat can carry is the first thing to narrow.
 
 Message model
 -------------
@@ -23,8 +25,9 @@ step. It contains one circuit with K = 3 slots, sequence numbers modulo 16 and a
 
 * The reassembler holds one packet at a time, as the single ``psn_in`` stream does. A packet is classified and
   marked, its payload is written, and its last beat (well formed or not) sends the finish or re-centre command.
-  The classification table, the late run of K - 1, the outside flag, e and the misordered test follow the interface
-  note exactly.
+  The classification table, the late run, the outside flag, e and the misordered test follow the interface note. A
+  packet whose slot the playout took ends as late and adds one to the late run, so the run is compared with "at
+  least K - 1".
 * The playout keeps v, the playing slot, the slot states and the three playout states. Turn begin, turn end, the
   start of a waiting circuit, an adaptation skip and a circuit clear (disable and enable) can happen between any two
   reassembler steps.
@@ -59,23 +62,25 @@ Pipeline model
 --------------
 
 ``model/murphi/ces_pipeline.m`` steps the egress and playout pipelines one clock cycle per rule. It contains one
-circuit with K = 3 slots, sequence numbers modulo 8, a jitter target of 2, well-formed packets of 2 header beats and
+circuit with K = 3 slots, sequence numbers modulo 16, a jitter target of 2, well-formed packets of 2 header beats and
 5 payload beats, and malformed packets that end on the third payload beat. Each cycle chooses a ``psn_in`` beat or a
-pause, and a playout request (plain, with ``ts_out_fsync``, or one that lets adaptation skip the next turn).
+pause, and a playout request (plain, with ``ts_out_fsync``, or one that lets adaptation skip the next turn). A first
+header beat carries q from v - 2 to v + K + 3, which gives every class for every playout move before the
+classification. Edges are counted from the one that takes the second header beat.
 
-=====================  ===========================================================================================
-Edge (second header    Model
-beat = edge 0)
-=====================  ===========================================================================================
--1                     first header beat, q
-0                      second header beat, circuit
-1                      context word 0 sampled from the memory row (undefined if its write lands at the same edge)
-2                      playout state sampled (v, playing slot, slot states), forwarding register compared
-3                      classification from the samples and word 0 (forwarded or read); the mark takes effect
-t + 3                  payload beat taken at edge t written into its slot (delay line)
-last                   finish or re-centre takes effect; word 0 written to the memory at the next edge and to the
-                       forwarding register at once
-=====================  ===========================================================================================
+======  ==========================================================================================================
+Edge    Model
+======  ==========================================================================================================
+-1      first header beat, q
+0       second header beat, circuit
+1       v and the playing slot of cycle 0 sampled, context word 0 read from the memory row (undefined if its
+        write lands at the same edge)
+2       forwarding register compared
+3       classification in cycle 2 from the sampled distance q - v, shifted by the slots (0, 1 or 2) that the live
+        playing slot has moved, the live slot states and word 0 (forwarded or read), and the mark takes effect
+t + 3   payload beat taken at edge t written into its slot (delay line)
+last    finish or re-centre takes effect, word 0 goes to the forwarding register and, one edge later, the memory
+======  ==========================================================================================================
 
 The playout follows its pipeline table: a request is registered, the playout state is read from the flops (with the
 update in flight forwarded) one edge later, and the next state is written back at the edge after that. A turn is 3
@@ -89,19 +94,24 @@ conflict, as the same-cycle rule states for a mark.
 Sequence numbers are stored relative to v after every cycle. e is left out because it feeds only RX_MISORDERED and
 itself, and the message model covers it.
 
+The model follows the revised Egress pipeline table, which classifies in cycle 2 against the live playing slot. Its
+first version followed the earlier table (playout state sampled at edge 2, classification against that sample), and
+counterexample 2 below was found with it.
+
 Checks are those of the message model that apply, plus:
 
-* The classification at edge 3 equals the atomic rule applied to the same playout sample with the latest context word
-  0, which tests the forwarding register and the memory path.
+* The classification equals the atomic rule applied to the live v, playing slot and slot states of cycle 2 with the
+  latest context word 0. This tests the step correction, the forwarding register and the memory path.
 * A mark must land on an empty slot whose place in the ring still stands for q, and not on the slot of a turn that has
   begun.
 * A payload word is written only while its slot is filling.
 
 We had to decide:
 
-* The table puts the playout sample at edge 2 and the filling slot at edge 3, and the interface note calls the mark a
-  registered pulse of the classification cycle. We follow the table, so the mark takes effect at edge 3 and the
-  finish and re-centre at the last beat. A later mark widens the window for the counterexamples below.
+* The table names edge 0 for the playout sample, and its classification note names cycle 0. We sample the values of
+  cycle 0, which is the later of the two and leaves the playout less time to move.
+* The mark takes effect at edge 3 and the finish and re-centre at the edge of the last beat, as the table says. The
+  interface note calls them registered pulses, which would move each one edge later.
 * A packet whose last beat is taken at or before edge 3 is never marked, since its length already proves it
   malformed. Otherwise its finish would meet its own mark in one cycle, an order that the interface note leaves open.
 * A playout update in flight is not told about commands that land after its read (the table states forwarding only
@@ -114,39 +124,40 @@ Constants select the specification as written (all false, the default) or the fi
 Constant            Effect when true
 ==================  ==========================================================================================
 TAIL_WRITES         the packet's last three words may land after its slot became full (or empty when malformed)
-MARK_RECHECK        the playout applies a mark only if 1 <= q - v <= K - 1 and the marked slot is the one q gives
 RECENTRE_CANCELS    a re-centre cancels the playout update in flight and the one being decided
 SKIPS               adaptation can skip a turn (true by default)
 OTHER_PACKETS       packets of a second circuit pass between, so word 0 is also taken from the memory
 ==================  ==========================================================================================
 
-OTHER_PACKETS is off in ``make model`` to stay under five minutes. With it on and all three fixes, the run took
-604 s (21,063,998 states, on a loaded machine) and found no error.
+OTHER_PACKETS is off in ``make model`` to stay under five minutes, so the memory path of word 0 is exercised only
+until the first write back. With the earlier table and both fixes, the run with it took 604 s (21,063,998 states)
+and found no error. We have not run it with the revised table.
 
 Results
 -------
 
-=================================================  ===========  ==========  ======================================
-Run                                                States       Time        Result
-=================================================  ===========  ==========  ======================================
-message model                                      2,182,141    13 s        no error
-message model, settle bound 9                      579,709      3 s         recovery bound fails (expected)
-pipeline model as written                          172          0 s         counterexample 1
-pipeline, TAIL_WRITES                              78,417       1 s         counterexample 2
-pipeline, TAIL_WRITES, no SKIPS                    337,313      5 s         counterexample 3
-pipeline, TAIL_WRITES and RECENTRE_CANCELS,        5,413,146    90 s        no error
-no SKIPS
-pipeline, all three fixes                          8,730,570    236 s       no error (loaded machine)
-pipeline, all three fixes, OTHER_PACKETS           21,063,998   604 s       no error (loaded machine)
-=================================================  ===========  ==========  ======================================
+==================================================================  ===========  ======  ====================
+Run                                                                 States       Time    Result
+==================================================================  ===========  ======  ====================
+message model                                                       2,380,754    11 s    no error
+message model, recovery bound 9                                     998,332      4 s     bound fails
+pipeline model as written                                           114          0 s     counterexample 1
+pipeline, TAIL_WRITES                                               768,817      11 s    counterexample 3
+pipeline, TAIL_WRITES, SKIPS false                                  603,919      7 s     counterexample 3
+pipeline, TAIL_WRITES, RECENTRE_CANCELS                             13,640,338   279 s   no error
+earlier table, TAIL_WRITES                                          78,417       1 s     counterexample 2
+==================================================================  ===========  ======  ====================
 
-Times are wall clock on 4 threads. Every run used ``gcc -O2 -mcx16`` and the default stuttering deadlock check.
+Times are wall clock on 4 threads on a machine shared with other jobs. Every run used ``gcc -O2 -mcx16`` and the
+default stuttering deadlock check. The fixed pipeline run is close to the five-minute limit. If it grows past it, the
+q range of the first header beat is the first thing to narrow.
 
 To see that the checks bite, we ran two broken rules once. Treating d = 0 as inside the ring (the rule before R2)
-fails the message model in 15,123 states ("lost slot refilled during its turn"). A one-bit slot state (duplicate only
-when full, the rule before R3) passes the pipeline model with all fixes in the same 8,730,570 states. With the finish
-at the last beat, a copy 7 cycles behind is sampled 4 edges after its original became full, so it never sees a filling
-slot. The two-bit state is still needed by the playout (a turn begin on a filling slot) and by any later finish.
+fails the message model in 6,860 states ("lost slot refilled during its turn"). A one-bit slot state (duplicate only
+when full, the rule before R3) passed the pipeline model with the earlier table and both fixes, in the same
+8,730,570 states as the correct rule. With the finish at the last beat, a copy 7 cycles behind is classified at
+least 4 edges after its original became full, so it never sees a filling slot. The two-bit state is still needed by
+the playout (a turn begin on a filling slot) and by any finish that moves later.
 
 Counterexamples
 ---------------
@@ -156,7 +167,9 @@ Each of these is a testbench case and a change to the specification.
 1. Payload words land after the slot is full (``payload word written after its slot stopped filling``).
    A well-formed packet takes its fifth payload beat at edge 5. The slot becomes full at edge 5, but the beats taken
    at edges 3, 4 and 5 are written at edges 6, 7 and 8. A turn can begin on the slot at edge 6. The same happens
-   with a malformed packet, whose slot is already empty again. No data is read early, because word j is read no
+   with a malformed packet, whose slot is already empty again. The model's shortest trace is of that kind: a
+   re-centring packet pauses after its second header beat, takes its three payload beats at edges 3 to 5, s0 becomes
+   empty at edge 5, and all three words land in s0 at edges 6 to 8. No data is read early, because word j is read no
    sooner than 8j requests after the turn begins, and the next mark of the slot is at least 5 edges after the last
    beat. Suggested change: state in the Egress pipeline section that the slot becomes full at the last beat while up
    to three words are still in the delay line, and that the playout first reads word j at least 8j cycles after its
@@ -164,33 +177,40 @@ Each of these is a testbench case and a change to the specification.
    duplicate 7 cycles behind is sampled while the slot is still filling. Test: a well-formed packet followed within
    one cycle by a turn begin on its slot, with requests in every cycle, plays the packet's own bytes.
 
-2. An adaptation skip inside the classification window puts a packet a ring late (``mark lands on a slot of another
-   sequence number``). The playout plays v = 10 from slot 2 with slot 0 empty. Packet 11 is sampled at edge 2 with
-   v = 10 and playing slot 2, so it is accepted into slot 0. At the same edge 2 a turn end with skip writes slot 2
-   and slot 0 empty, v = 12, playing slot 1. The mark makes slot 0 filling at edge 3, and the packet becomes full
-   where the ring now expects sequence 14. It would be played a whole ring later in place of packet 14 (the R2
-   failure, through the skip). Suggested change: the mark carries q, and the playout applies it only if
-   1 <= q - v <= K - 1 with its own v at that edge and the slot is the one q gives, otherwise the packet ends as late
-   (MARK_RECHECK). Test: with adaptation on, a skip at the same edge as a packet's playout sample, and no packet
-   played out of its turn.
+2. With the earlier table, an adaptation skip inside the classification window put a packet a ring late (``mark
+   lands on a slot of another sequence number``). The playout plays v = 10 from slot 2 with slot 0 empty. Packet 11
+   is sampled at edge 2 with v = 10 and playing slot 2, so it is accepted into slot 0. At the same edge 2 a turn end
+   with skip writes slot 2 and slot 0 empty, v = 12, playing slot 1. The mark makes slot 0 filling at edge 3, and
+   the packet becomes full where the ring now expects sequence 14, so it would be played a whole ring later in place
+   of packet 14 (the R2 failure, through the skip). The revised table classifies against the live playing slot with
+   a step of up to two slots, and the model no longer finds this case. The Classification paragraph of the Egress
+   pipeline section still says that the playout moves at most one slot, which a skip contradicts. Suggested change:
+   say "one slot, or two for a skip". Test: with adaptation on, a skip in each of cycles 0 to 2 of a packet, and no
+   packet played out of its turn.
 
 3. A playout update in flight undoes a re-centre (``full slot holds the packet of its turn``). A waiting circuit has
    v = 20, playing slot 2 and two full slots. A re-centring packet 23 is marked into slot 1. A request with
    ``ts_out_fsync`` is registered at edge 3, and at edge 4 the playout decides to start from its view of v = 20.
    The packet's last beat at edge 5 re-centres (v = 23, playing slot 1, waiting, every other slot empty), and the
    playout's write-back at the same edge sets playing, v = 20 and playing slot 2 again. Slot 1 now holds 23 where
-   the ring expects 22. A turn end in flight does the same. The interface note gives an order only for a mark and a
-   turn begin. Suggested change: a re-centre cancels the playout's update of that circuit in flight and the one being
-   decided, and the playout forwards the re-centre into its next read (RECENTRE_CANCELS). Test: re-centring packets
-   whose last beat falls in each of the three cycles around a turn begin, a turn end and a waiting start, with the
-   re-centring packet played first.
+   the ring expects 22. Any request in flight does the same, because every request writes back its next state at
+   edge 2 of the playout table. The interface note gives an order only for a mark and a turn begin. Suggested change:
+   state that a re-centre cancels the playout's update of that circuit in flight and the one being decided, and that
+   the playout forwards the re-centre into its next read (RECENTRE_CANCELS). The playout RTL already forwards it.
+   Test: re-centring packets whose last beat falls in each of the three cycles around a turn begin, a turn end and
+   a waiting start, with the re-centring packet played first.
+
+4. A packet exactly half the sequence space away is late against the sample of cycle 0 (q - v = -2^15) and outside
+   against the live v after a turn end (q - v = 2^15 - 1). Both drop it, but the late run and the outside flag
+   differ, so the comparison with the atomic rule leaves this one distance out (found before the q range of the
+   first header beat was narrowed, which now keeps it out of reach). Suggested change: none, or a sentence
+   that the classification of q = v + 2^15 depends on the cycle.
 
 Open questions
 --------------
 
-* A packet whose slot the playout took while it was arriving "ends as late", but the reassembler has counted it as
-  accepted at classification. The finish could report that the slot was no longer filling so that RX_LATE counts it
-  instead of RX_ACCEPTED.
+* The late run of a packet taken by the playout is added to the run (the RTL compares with "at least K - 1"). The
+  classification table still says "the late run is K - 1" and should say "at least K - 1".
 * A finish, a re-centre or a malformed last beat can meet a playout write to the same slot in one cycle. The models
   let the playout win, the order that the same-cycle rule gives for a mark.
 * A disable and enable can both fall within one packet that is slowed by ``psn_in_valid`` pauses. The message model

@@ -100,7 +100,15 @@ lost count per circuit, so that a counter read by APB is at most 128 cycles behi
 priority, the memory clear, counter writes, context write-back, APB reads and counter reads.
 
 Classification in cycle 2 relies on a turn lasting at least 40 requests, so the playout moves at most one slot between
-the sample in cycle 0 and the mark. A packet whose slot the playout takes while it arrives counts as late. Its ACR
+the sample in cycle 0 and the mark, or two when the move is a skip of depth adaptation.
+
+A slot becomes full at the last beat, while the last three payload words leave the delay line up to three edges later.
+The playout reads word j of a slot no earlier than 8j requests after its turn begins, so it never reads a word before
+it lands. The trailing words of a malformed packet land in its emptied slot, before any later packet can be marked
+for that slot. A re-centre and a playout update of the same circuit in the same cycle are resolved in favour of the
+re-centre, and the playout's request pipeline forwards the re-centre to a request already in flight, so the old
+playing slot and sequence number are never written back over it. A packet in flight when its circuit is disabled and
+enabled again is dropped. A packet whose slot the playout takes while it arrives counts as late. Its ACR
 update still stands when the turn begins at the very edge of its last beat, because the ACR learns the end in the
 following cycle. That packet's arrival time is genuine, so its one effect is a window minimum from a packet that was
 not played.

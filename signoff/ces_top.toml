@@ -30,7 +30,7 @@ model = ["model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/wmask0", "*u_macro/addr1"]
-reason = "the kit's view limits these pins to 0.04 ns, which no cell on the approved list can drive, so they are held to the SDC's 0.5 ns, the macros' own limit on their other inputs"
+reason = "the kit's view limits these pins to 0.04 ns, which no cell on the approved list can drive; the flow repairs them to the view's own 0.5 ns default, and sign-off holds them to the SDC's design limit of 1.5 ns"
 
 # CROSSINGS
 [[crossing]]
