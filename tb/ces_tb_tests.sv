@@ -1,0 +1,1546 @@
+  // COMMON SET-UP
+  task set_ssrc_base(bit [31:0] base);
+    write_expect(REG_SSRC_BASE, base, 0, "SSRC_BASE");
+    bench_ssrc_base = {base[31:6], 6'b0};
+  endtask
+
+  task set_acr(int kp, int ki, int window, bit [31:0] nominal);
+    write_expect(REG_ACR_CONTROL, {13'b0, 3'(window), 3'b0, 5'(ki), 3'b0, 5'(kp)}, 0, "ACR_CONTROL");
+    write_expect(REG_FREQ_NOMINAL, nominal, 0, "FREQ_NOMINAL");
+  endtask
+
+  task set_playout_control(int window, bit adapt);
+    write_expect(REG_PLAYOUT_CONTROL, {27'b0, adapt, 4'(window)}, 0, "PLAYOUT_CONTROL");
+  endtask
+
+  function bit [31:0] config_value(int timeslots, int frames, bit [6:0] payload_type, bit enable);
+    return {1'b0, payload_type, 2'b0, 6'(frames - 1), 3'b0, 5'(timeslots - 1), 7'b0, enable};
+  endfunction
+
+  function bit [11:0] circuit_register(int c, bit [5:0] offset);
+    return CIRCUIT_BASE + 12'(c * 64) + 12'(offset);
+  endfunction
+
+  // Enables a circuit with the bench's generators lined up on its frames
+  task open_circuit(int c, int timeslots, int frames, int target, bit [7:0] idle, bit [6:0] payload_type);
+    write_expect(circuit_register(c, OFFSET_PLAYOUT), {20'b0, 4'(target), idle}, 0,
+                 $sformatf("PLAYOUT_CONFIG of circuit %0d", c));
+    ingress_sent[c] = 0;
+    ingress_timeslots[c] = timeslots;
+    ingress_payload[c] = timeslots * frames;
+    request_position[c] = 0;
+    request_timeslots[c] = timeslots;
+    request_until[c] = -1;
+    far_payload[c] = timeslots * frames;
+    far_payload_type[c] = payload_type;
+    far_stamp_step[c] = frames * FRAME_CYCLES;
+    write_expect(circuit_register(c, OFFSET_CONFIG), config_value(timeslots, frames, payload_type, 1), 0,
+                 $sformatf("enable of circuit %0d", c));
+  endtask
+
+  task close_circuit(int c);
+    circuit_model cm;
+    cm = model.circuit[c];
+    write_expect(circuit_register(c, OFFSET_CONFIG), config_value(cm.timeslots, cm.frames, cm.payload_type, 0), 0,
+                 $sformatf("disable of circuit %0d", c));
+  endtask
+
+  // PACKETS FROM THE FAR END
+  function void make_packet(ref beat_t beats[$], input int circuit_field, input bit [31:0] base,
+                                      input bit [15:0] sequence_number, input bit [31:0] stamp, input int payload,
+                                      input int tag);
+    bit [31:0] ssrc;
+    beat_t beat;
+    int words;
+
+    beats.delete();
+    ssrc = {base[31:6], 6'(circuit_field)};
+    beat.pause = 0;
+    beat.circuit = tag;
+    beat.keep = 8'hFF;
+    beat.last = 0;
+
+    // Bytes 0, 1 and 4 to 7 are ignored by the receiver, so they carry noise
+    beat.data = {rng.next(), rng.next()};
+    beat.data[23:16] = sequence_number[15:8];
+    beat.data[31:24] = sequence_number[7:0];
+    beats.push_back(beat);
+
+    beat.data = {ssrc[7:0], ssrc[15:8], ssrc[23:16], ssrc[31:24], stamp[7:0], stamp[15:8], stamp[23:16],
+                 stamp[31:24]};
+    beats.push_back(beat);
+
+    words = (payload + 7) / 8;
+    for (int j = 0; j < words; j++) begin
+      int count;
+      count = payload - 8 * j;
+      if (count > 8) count = 8;
+      beat.data = {rng.next(), rng.next()};
+      beat.keep = 8'((16'h1 << count) - 1);
+      beat.last = (j == words - 1);
+      beats.push_back(beat);
+    end
+  endfunction
+
+  // A packet starts no sooner than the race guard after it is queued, so that the request generator, which looks
+  // ahead in the queue, has already kept requests of its circuit away.
+  task push_beats(ref beat_t beats[$]);
+    int ahead;
+    ahead = 0;
+    foreach (in_queue[i]) ahead += in_queue[i].pause + 1;
+    if (ahead < RACE_GUARD + 4) beats[0].pause += RACE_GUARD + 4 - ahead;
+    foreach (beats[i]) in_queue.push_back(beats[i]);
+    packets_queued++;
+  endtask
+
+  function bit [31:0] far_stamp(int c, bit [15:0] sequence_number);
+    bit [15:0] steps;
+    steps = sequence_number - far_sequence_base[c];
+    return far_stamp_base[c] + 32'(steps) * 32'(far_stamp_step[c]);
+  endfunction
+
+  // A good packet of circuit c, with an optional pause before every beat after the first header beat
+  task send(int c, bit [15:0] sequence_number, int pause = 0);
+    beat_t beats[$];
+    make_packet(beats, c, bench_ssrc_base, sequence_number, far_stamp(c, sequence_number), far_payload[c], c);
+    for (int i = 1; i < beats.size(); i++) beats[i].pause = pause;
+    push_beats(beats);
+  endtask
+
+  // WAITING
+  task wait_egress_empty();
+    int guard;
+    guard = 0;
+    while (in_queue.size() > 0 && guard < 100000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    repeat (RACE_GUARD + 4) @(posedge vif.clk_core);
+  endtask
+
+  task wait_queue_below(int beats);
+    while (in_queue.size() >= beats) @(posedge vif.clk_core);
+  endtask
+
+  function int lag(int c, bit [15:0] sequence_number);
+    circuit_model cm;
+    cm = model.circuit[c];
+    return int'($signed(sequence_number - cm.playing_sequence));
+  endfunction
+
+  // Holds a packet until the playout of its circuit is within lead packets of it
+  // Loops that wait on a clock leave by their condition, never by break.
+  function bit near(int c, bit [15:0] sequence_number, int lead);
+    circuit_model cm;
+    cm = model.circuit[c];
+    return cm.acquired && cm.play_state == PLAY_RUNNING && lag(c, sequence_number) <= lead;
+  endfunction
+
+  task pace(int c, bit [15:0] sequence_number, int lead);
+    int guard;
+    guard = 0;
+    while (guard < 200000 && !near(c, sequence_number, lead)) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    check(guard < 200000, $sformatf("circuit %0d never reached sequence %0d", c, sequence_number));
+    wait_queue_below(24);
+  endtask
+
+  task wait_played(int c, bit [15:0] sequence_number);
+    int guard;
+    guard = 0;
+    while (guard < 200000 && !(model.circuit[c].acquired && lag(c, sequence_number) < 0)) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    check(guard < 200000, $sformatf("circuit %0d never played past sequence %0d", c, sequence_number));
+  endtask
+
+  task wait_playing(int c);
+    int guard;
+    guard = 0;
+    while (model.circuit[c].play_state != PLAY_RUNNING && guard < 200000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    check(guard < 200000, $sformatf("circuit %0d never started to play", c));
+  endtask
+
+  // Stops the requests of a circuit once the given packet has been played out whole
+  task stop_after(int c, bit [15:0] sequence_number);
+    request_until[c] = int'(sequence_number + 16'd1);
+    wait_played(c, sequence_number);
+    while (model.circuit[c].byte_index != 0) @(posedge vif.clk_core);
+    repeat (2) @(posedge vif.clk_core);
+    request_enable[c] = 0;
+    request_until[c] = -1;
+  endtask
+
+  // Stops every generator, lets the block empty its queues and compares every register of the circuits in use
+  function bit ingress_busy();
+    for (int c = 0; c < 64; c++) begin
+      if (ingress_enable[c] && ingress_sent[c] % ingress_payload[c] != 0) return 1;
+    end
+    return 0;
+  endfunction
+
+  task quiesce();
+    int guard;
+    ingress_drain = 1;
+    guard = 0;
+    while (guard < 20000 && ingress_busy()) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    for (int c = 0; c < 64; c++) ingress_enable[c] = 0;
+    ingress_drain = 0;
+    request_rate = 0;
+    wait_egress_empty();
+    out_ready_percent = 100;
+    guard = 0;
+    while ((model.out_queue.size() > 0 || model.out_current != null || model.freq_queue.size() > 0 ||
+            model.answers.size() > 0) && guard < 20000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    check(model.out_queue.size() == 0 && model.out_current == null,
+          $sformatf("%0d ingress packets never left on psn_out", model.out_queue.size()));
+    check(model.freq_queue.size() == 0, "frequency words never sent");
+    repeat (COUNTER_LATENCY + 8) @(posedge vif.clk_core);
+  endtask
+
+  task check_registers(int circuits[$], output longint accepted_total);
+    bit [31:0] data;
+    accepted_total = 0;
+    for (int a = 0; a <= 'h1C; a += 4) begin
+      if (a != 'h4) read_value(12'(a), data);
+    end
+    foreach (circuits[i]) begin
+      int c;
+      c = circuits[i];
+      read_value(circuit_register(c, OFFSET_CONFIG), data);
+      read_value(circuit_register(c, OFFSET_PLAYOUT), data);
+      read_value(circuit_register(c, OFFSET_STATUS), data);
+      read_value(circuit_register(c, OFFSET_TX_SEQUENCE), data);
+      for (int k = 0; k < 6; k++) begin
+        read_value(circuit_register(c, OFFSET_COUNTERS + 6'(4 * k)), data);
+        if (k == RX_ACCEPTED) accepted_total += longint'(data);
+      end
+    end
+  endtask
+
+  task expect_counter(int c, int which, int value, string why);
+    bit [31:0] data;
+    read_value(circuit_register(c, OFFSET_COUNTERS + 6'(4 * which)), data);
+    check(data == 32'(value), $sformatf("%s: counter 0x%02h of circuit %0d is %0d, expected %0d", why,
+                                        'h20 + 4 * which, c, data, value));
+  endtask
+
+  function int freq_words_of(int c);
+    return model.circuit[c].words_sent;
+  endfunction
+
+  // Packets that left on psn_out for a circuit, in order
+  function int sequence_gaps(int c);
+    int previous;
+    int gaps;
+    previous = -1;
+    gaps = 0;
+    foreach (seen_circuits[i]) begin
+      if (seen_circuits[i] == c) begin
+        if (previous >= 0 && seen_sequences[i] != ((previous + 1) & 16'hFFFF)) gaps++;
+        previous = seen_sequences[i];
+      end
+    end
+    return gaps;
+  endfunction
+
+  // WORKLOAD
+  // Every circuit carries 40-byte payloads, so each packet is 7 beats, and egress packets follow each other with
+  // psn_in_valid held high. Once a ring holds as much as it can, its slots are offered copies, which keep the rate
+  // without changing what plays.
+  bit work_jump;
+  bit work_jumped[CIRCUITS];
+
+  task workload_packet();
+    for (int tries = 0; tries < CIRCUITS; tries++) begin
+      int c;
+      circuit_model cm;
+      bit [15:0] playing;
+      int ahead;
+      c = work_pointer;
+      work_pointer = (work_pointer + 1) % CIRCUITS;
+      cm = model.circuit[c];
+      if (!work_started[c]) begin
+        work_started[c] = 1;
+        send(c, work_next[c]);
+        work_next[c]++;
+        return;
+      end
+      // Late in the run every circuit jumps ahead once, so that it re-centres at whatever slot it has reached
+      if (work_jump && !work_jumped[c] && cm.acquired) begin
+        work_jumped[c] = 1;
+        send(c, work_next[c] + 16'd100);
+        send(c, work_next[c] + 16'd101);
+        work_next[c] = work_next[c] + 16'd102;
+        return;
+      end
+      playing = cm.acquired ? cm.playing_sequence : work_first[c];
+      ahead = int'($signed(work_next[c] - playing));
+      if (ahead <= cm.slots - 2) begin
+        send(c, work_next[c]);
+        work_next[c]++;
+        return;
+      end
+      if (ahead >= 3) begin
+        send(c, playing + 16'(rng.range(2, ahead - 1)));
+        return;
+      end
+    end
+    begin
+      beat_t beats[$];
+      make_packet(beats, 0, ~bench_ssrc_base, 0, 0, 40, -1);
+      push_beats(beats);
+    end
+  endtask
+
+  task test_workload();
+    int timeslot_choices[7] = '{1, 2, 4, 5, 8, 10, 20};
+    int circuits[$];
+    longint stop_cycle;
+    longint accepted_total;
+    real egress_pct;
+    real acr_pct;
+
+    set_ssrc_base(32'h5A5A_1C40);
+    set_acr(12, 6, 0, 32'h4000_0000);
+    for (int c = 0; c < CIRCUITS; c++) begin
+      int timeslots;
+      timeslots = timeslot_choices[c % 7];
+      open_circuit(c, timeslots, 40 / timeslots, 3, 8'(8'h40 + c), 7'(c));
+      far_stamp_base[c] = rng.next();
+      work_first[c] = 16'(rng.next());
+      far_sequence_base[c] = work_first[c];
+      far_stamp_step[c] = 1280;
+      work_next[c] = work_first[c];
+      work_started[c] = 0;
+      work_jumped[c] = 0;
+      circuits.push_back(c);
+      ingress_enable[c] = 1;
+    end
+    work_pointer = 0;
+    work_jump = 0;
+    out_ready_percent = 100;
+    ingress_rate = 100;
+    request_burst = 4;
+    measure = 1;
+    stop_cycle = cycle + 26000;
+
+    // Egress at one beat per cycle from the start; requests once every ring has reached its target
+    while (cycle < stop_cycle) begin
+      if (cycle > stop_cycle - 9000) work_jump = 1;
+      while (in_queue.size() < 28) workload_packet();
+      if (request_rate == 0) begin
+        bit all_filled;
+        all_filled = 1;
+        for (int c = 0; c < CIRCUITS; c++) begin
+          if (model.circuit[c].full_slots() < 3) all_filled = 0;
+        end
+        if (all_filled) begin
+          for (int c = 0; c < CIRCUITS; c++) request_enable[c] = 1;
+          request_rate = 100;
+        end
+      end
+      @(posedge vif.clk_core);
+    end
+    wait_egress_empty();
+    measure = 0;
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+    egress_pct = offered_beats == 0 ? 0.0 : 100.0 * real'(accepted_beats) / real'(offered_beats);
+    acr_pct = accepted_total == 0 ? 0.0 : 100.0 * real'(freq_words) / real'(accepted_total);
+    check(offered_beats > 20000, $sformatf("only %0d egress beats offered", offered_beats));
+    check(accepted_total > 500, $sformatf("only %0d packets accepted", accepted_total));
+    check(requests_made > 15000, $sformatf("only %0d playout requests", requests_made));
+    check(model.packets_checked_out > 400, $sformatf("only %0d ingress packets checked", model.packets_checked_out));
+    note($sformatf("%0d of %0d beats accepted, %0d words for %0d accepted packets", accepted_beats, offered_beats,
+                   freq_words, accepted_total));
+    $display("FIGURE egress_accept_pct %0.2f", egress_pct);
+    $display("FIGURE acr_update_pct %0.2f", acr_pct);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // EGRESS CLASSIFICATION
+  // Circuit 1 carries every kind of sequence event, circuit 13 shares its low SSRC bits with out-of-range packets,
+  // circuit 2 carries 64-byte payloads and circuit 20 stays disabled.
+  task egress_circuit_1();
+    int c;
+    c = 1;
+    for (int q = 1000; q <= 1004; q++) send(c, 16'(q));
+    for (int q = 1005; q <= 1040; q++) begin
+      case (q)
+        1011: ;
+        1013: begin
+          pace(c, 16'd1014, 4);
+          send(c, 16'd1014);
+          send(c, 16'd1013);
+        end
+        1014: ;
+        1016: begin
+          fork
+            begin
+              wait_played(c, 16'd1016);
+              wait_queue_below(8);
+              send(c, 16'd1016);
+            end
+          join_none
+        end
+        1020: begin
+          pace(c, 16'd1020, 4);
+          send(c, 16'd1020);
+          send(c, 16'd1020);
+        end
+        1022: begin
+          pace(c, 16'd1022, 4);
+          send(c, 16'd1020);
+          send(c, 16'd1022);
+          send(c, 16'd1021);
+        end
+        1024: begin
+          pace(c, 16'd1024, 4);
+          send(c, 16'd1024);
+          send(c, 16'd1025);
+        end
+        1025: ;
+        default: begin
+          pace(c, 16'(q), 4);
+          send(c, 16'(q));
+        end
+      endcase
+    end
+    stop_after(c, 16'd1040);
+  endtask
+
+  task egress_circuit_13();
+    int c;
+    c = 13;
+    for (int q = 2000; q <= 2002; q++) send(c, 16'(q));
+    for (int q = 2003; q <= 2020; q++) begin
+      beat_t beats[$];
+      pace(c, 16'(q), 3);
+
+      // Same sequence number under SSRC low bits 45, 32 and 63, and under a foreign base
+      make_packet(beats, 45, bench_ssrc_base, 16'(q), far_stamp(c, 16'(q)) + 32'h1000, far_payload[c], c);
+      push_beats(beats);
+      if (q % 3 == 0) begin
+        make_packet(beats, 32 + q % 32, bench_ssrc_base, 16'(q), 0, far_payload[c], c);
+        push_beats(beats);
+        make_packet(beats, c, bench_ssrc_base ^ 32'h0000_4000, 16'(q), 0, far_payload[c], c);
+        push_beats(beats);
+      end
+      send(c, 16'(q));
+    end
+    stop_after(c, 16'd2020);
+  endtask
+
+  task egress_circuit_2();
+    int c;
+    c = 2;
+    for (int q = 3000; q <= 3002; q++) send(c, 16'(q));
+    for (int q = 3003; q <= 3012; q++) begin
+      pace(c, 16'(q), 3);
+      send(c, 16'(q));
+    end
+    stop_after(c, 16'd3012);
+  endtask
+
+  task test_egress();
+    int circuits[$] = '{1, 2, 13, 20};
+    longint accepted_total;
+    int header_errors;
+
+    set_ssrc_base(32'h0BAD_CE00);
+    set_acr(14, 7, 0, 32'h2000_0000);
+    open_circuit(1, 4, 10, 3, 8'h7E, 7'd96);
+    open_circuit(13, 5, 8, 2, 8'hD5, 7'd97);
+    open_circuit(2, 8, 8, 2, 8'h55, 7'd98);
+    far_stamp_base[1] = 32'h1111_0000;
+    far_sequence_base[1] = 16'd1000;
+    far_stamp_base[13] = 32'hF000_0000;
+    far_sequence_base[13] = 16'd2000;
+    far_stamp_base[2] = 32'h0000_1000;
+    far_sequence_base[2] = 16'd3000;
+    request_enable[1] = 1;
+    request_enable[13] = 1;
+    request_enable[2] = 1;
+    request_rate = 100;
+
+    // A disabled circuit counts its packets as dropped
+    far_payload[20] = 40;
+    for (int q = 0; q < 3; q++) send(20, 16'(q));
+
+    fork
+      egress_circuit_1();
+      egress_circuit_13();
+      egress_circuit_2();
+    join
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+    header_errors = 18 + 2 * 6;
+    read_expect(REG_HEADER_ERRORS, 32'(header_errors), '1, "packets with SSRC bits 45, 32 to 63 or a foreign base");
+    expect_counter(1, RX_LOST, 2, "gap at 1011 and 1016 delayed past its turn");
+    expect_counter(1, RX_LATE, 1, "1016 delayed past its turn");
+    expect_counter(1, RX_MISORDERED, 1, "1013 swapped with 1014");
+    expect_counter(1, RX_DUPLICATE, 3, "copies of 1020 and 1021");
+    expect_counter(1, RX_ACCEPTED, 39, "1000 to 1040 without 1011 and 1016");
+    expect_counter(1, RX_DROPPED, 0, "no packet of circuit 1 dropped");
+    expect_counter(13, RX_ACCEPTED, 21, "aliases of circuit 13 have no effect");
+    expect_counter(13, RX_LOST, 0, "aliases of circuit 13 have no effect");
+    expect_counter(2, RX_ACCEPTED, 13, "64-byte payloads");
+    expect_counter(20, RX_DROPPED, 3, "packets of a disabled circuit");
+    check(freq_words_of(1) == 39 && freq_words_of(13) == 21 && freq_words_of(2) == 13,
+          $sformatf("frequency words %0d, %0d, %0d", freq_words_of(1), freq_words_of(13), freq_words_of(2)));
+    check(model.circuit[1].turns_lost == 2, "circuit 1 should lose exactly two turns");
+  endtask
+
+  // ACQUISITION
+  task acquire_gap(int c, int start, int jump, int after, bit new_far_end);
+    int last;
+    for (int q = start; q < start + 3; q++) send(c, 16'(q));
+    for (int q = start + 3; q <= start + 10; q++) begin
+      pace(c, 16'(q), 3);
+      send(c, 16'(q));
+    end
+    wait_played(c, 16'(start + 8));
+    if (new_far_end) begin
+      far_stamp_base[c] = rng.next();
+      far_sequence_base[c] = 16'(start + 11 + jump);
+    end
+    for (int q = start + 11 + jump; q < start + 11 + jump + 5; q++) send(c, 16'(q));
+    last = start + 11 + jump + after;
+    for (int q = start + 11 + jump + 5; q <= last; q++) begin
+      pace(c, 16'(q), 4);
+      send(c, 16'(q));
+    end
+    stop_after(c, 16'(last));
+  endtask
+
+  task acquire_stray(int c);
+    for (int q = 100; q < 103; q++) send(c, 16'(q));
+    for (int q = 103; q <= 115; q++) begin
+      pace(c, 16'(q), 3);
+      if (q == 108) send(c, 16'd9999);
+      send(c, 16'(q));
+    end
+    stop_after(c, 16'd115);
+  endtask
+
+  task test_acquire();
+    int circuits[$] = '{3, 4, 5, 6, 7, 8};
+    longint accepted_total;
+
+    set_ssrc_base(32'h7700_0040);
+    set_acr(10, 4, 0, 32'h1234_5678);
+    open_circuit(3, 4, 10, 3, 8'h13, 7'd3);
+    open_circuit(4, 5, 8, 3, 8'h14, 7'd4);
+    open_circuit(5, 10, 4, 3, 8'h15, 7'd5);
+    open_circuit(6, 6, 8, 3, 8'h16, 7'd6);
+    open_circuit(7, 2, 20, 2, 8'h17, 7'd7);
+    open_circuit(8, 8, 5, 2, 8'h18, 7'd8);
+    for (int c = 3; c <= 8; c++) begin
+      far_stamp_base[c] = rng.next();
+      request_enable[c] = 1;
+    end
+    far_sequence_base[3] = 100;
+    far_sequence_base[4] = 500;
+    far_sequence_base[5] = 700;
+    far_sequence_base[6] = 5000;
+    far_sequence_base[7] = 100;
+    far_sequence_base[8] = 65530;
+    request_rate = 100;
+
+    fork
+      // A 200-packet gap, then two packets outside the ring re-centre the circuit
+      acquire_gap(3, 100, 200, 12, 0);
+      // A jump of 20,000
+      acquire_gap(4, 500, 20000, 12, 0);
+      // Far-end restart at a higher number with a new stamp
+      acquire_gap(5, 700, 190, 12, 1);
+      // Far-end restart at a lower number: the late run re-centres at the K-th packet
+      acquire_gap(6, 5000, -5005, 14, 1);
+      // One stray packet outside the ring is dropped alone
+      acquire_stray(7);
+      // Sequence numbers wrap through zero
+      begin
+        for (int q = 65530; q < 65533; q++) send(8, 16'(q));
+        for (int q = 65533; q < 65536 + 8; q++) begin
+          pace(8, 16'(q), 3);
+          send(8, 16'(q));
+        end
+        stop_after(8, 16'd7);
+      end
+    join
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+    expect_counter(3, RX_DROPPED, 1, "first packet after a 200-packet gap is outside");
+    expect_counter(3, RX_ACCEPTED, 11 + 12, "packets before the gap and from the re-centring one on");
+    expect_counter(4, RX_ACCEPTED, 11 + 12, "packets before the jump and from the re-centring one on");
+    expect_counter(5, RX_ACCEPTED, 11 + 12, "packets before the restart and from the re-centring one on");
+    expect_counter(4, RX_DROPPED, 1, "first packet after a jump is outside");
+    expect_counter(5, RX_DROPPED, 1, "first packet after a restart at a higher number is outside");
+    expect_counter(6, RX_LATE, model.circuit[6].slots - 1, "restart at a lower number: late run of K - 1");
+    expect_counter(6, RX_ACCEPTED, 11 + 15 - (model.circuit[6].slots - 1),
+                   "restart at a lower number re-centres at the K-th packet");
+    expect_counter(7, RX_DROPPED, 1, "a single stray packet is dropped");
+    expect_counter(7, RX_ACCEPTED, 16, "a single stray packet leaves the ring alone");
+    expect_counter(7, RX_LOST, 0, "a single stray packet leaves the ring alone");
+    expect_counter(8, RX_ACCEPTED, 14, "sequence numbers through zero");
+    expect_counter(8, RX_LOST, 0, "sequence numbers through zero");
+    for (int c = 3; c <= 6; c++) begin
+      check(model.circuit[c].turns_played >= 15, $sformatf("circuit %0d played only %0d turns", c,
+                                                            model.circuit[c].turns_played));
+    end
+  endtask
+
+  // MALFORMED PACKETS
+  // Each bad packet carries the sequence number of the good packet that follows it, so that any effect on the ring
+  // would show in what plays.
+  task push_malformed(int c, bit [15:0] sequence_number, int kind);
+    beat_t beats[$];
+    make_packet(beats, c, bench_ssrc_base, sequence_number, far_stamp(c, sequence_number) ^ 32'h00F0_0F00, far_payload[c], c);
+    case (kind)
+      1, 2, 3, 4, 5, 6: begin
+        while (beats.size() > kind) void'(beats.pop_back());
+        beats[kind - 1].last = 1;
+        beats[kind - 1].keep = 8'hFF;
+      end
+      7: begin
+        beat_t extra;
+        extra = beats[beats.size() - 1];
+        beats[beats.size() - 1].last = 0;
+        beats[beats.size() - 1].keep = 8'hFF;
+        extra.keep = 8'hFF;
+        extra.data = {rng.next(), rng.next()};
+        beats.push_back(extra);
+        beats.push_back(extra);
+        beats[beats.size() - 2].last = 0;
+      end
+      8: beats[2].keep = 8'hFE;
+      9: beats[beats.size() - 1].keep = 8'h0D;
+      10: beats[0].keep = 8'h7F;
+      11: beats[beats.size() - 1].keep = beats[beats.size() - 1].keep >> 1;
+      12: beats[1].keep = 8'hEF;
+      default: ;
+    endcase
+    push_beats(beats);
+  endtask
+
+  function bit kind_is_header_error(int kind);
+    return kind == 1 || kind == 2 || kind == 10 || kind == 12;
+  endfunction
+
+  task malformed_circuit(int c, int start, int count);
+    // A bad first packet must not acquire the circuit
+    push_malformed(c, 16'(start), 4);
+    malformed_dropped[c]++;
+    for (int q = start; q < start + 3; q++) send(c, 16'(q));
+    for (int q = start + 3; q < start + count; q++) begin
+      pace(c, 16'(q), 3);
+      for (int run = 1; run <= 6; run++) begin
+        push_malformed(c, 16'(q), run);
+        if (kind_is_header_error(run)) malformed_header_errors++;
+        else malformed_dropped[c]++;
+      end
+      send(c, 16'(q));
+      push_malformed(c, 16'(q + 1), 7 + q % 6);
+      if (kind_is_header_error(7 + q % 6)) malformed_header_errors++;
+      else malformed_dropped[c]++;
+    end
+    // Once outside the ring, a bad second packet outside must not re-centre, though it gives up its slot
+    pace(c, 16'(start + count + 20), 1000);
+    send(c, 16'(start + count + 20));
+    push_malformed(c, 16'(start + count + 21), 5);
+    send(c, 16'(start + count));
+    malformed_dropped[c] += 2;
+    stop_after(c, 16'(start + count));
+  endtask
+
+  task test_malformed();
+    int circuits[$] = '{9, 10};
+    longint accepted_total;
+
+    set_ssrc_base(32'hC0FF_EE00);
+    set_acr(9, 3, 0, 32'h0800_0000);
+    open_circuit(9, 4, 10, 2, 8'h99, 7'd9);
+    open_circuit(10, 8, 8, 2, 8'hAA, 7'd10);
+    far_sequence_base[9] = 16'd40;
+    far_sequence_base[10] = 16'd65500;
+    request_enable[9] = 1;
+    request_enable[10] = 1;
+    request_rate = 100;
+    fork
+      malformed_circuit(9, 40, 24);
+      malformed_circuit(10, 65500, 20);
+    join
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+    read_expect(REG_HEADER_ERRORS, 32'(malformed_header_errors), '1, "header errors");
+    expect_counter(9, RX_DROPPED, malformed_dropped[9], "malformed packets of circuit 9");
+    expect_counter(10, RX_DROPPED, malformed_dropped[10], "malformed packets of circuit 10");
+    expect_counter(9, RX_ACCEPTED, 25, "good packets of circuit 9");
+    expect_counter(10, RX_ACCEPTED, 21, "good packets of circuit 10");
+    expect_counter(9, RX_DUPLICATE, 0, "malformed packets take no slot");
+    expect_counter(10, RX_DUPLICATE, 0, "malformed packets take no slot");
+    check(freq_words_of(9) == 25 && freq_words_of(10) == 21, "one frequency word for each good packet");
+  endtask
+
+  // ACR
+  task acr_loop_circuit(int c, int count);
+    for (int q = 0; q < 4; q++) send(c, 16'(q));
+    for (int q = 4; q < count; q++) begin
+      pace(c, 16'(q), 4);
+      repeat (rng.range(0, 6)) @(posedge vif.clk_core);
+      send(c, 16'(q));
+    end
+    stop_after(c, 16'(count - 1));
+  endtask
+
+  // The loop must settle where the reference falls as fast as the measured delay
+  int acr_window_of_test;
+
+  task check_loop(int c, int windows, string direction);
+    circuit_model cm;
+    real drift;
+    real settled;
+    real target_offset;
+    real mean;
+    longint worst;
+    int n;
+    int first;
+
+    cm = model.circuit[c];
+    n = cm.acr_offsets.size();
+    check(n >= windows, $sformatf("circuit %0d sent %0d words, expected at least %0d", c, n, windows));
+    if (n < 16 || cm.acr_packets < 2) return;
+    // Over the later half of the words, the correction that the sent offsets build up must match the drift of the
+    // measured delay. Word j closes the window of packets 2^W x j to 2^W x (j + 1) - 1.
+    first = n / 2;
+    begin
+      int from_packet;
+      int to_packet;
+      from_packet = (first << acr_window_of_test) - 1;
+      to_packet = (n << acr_window_of_test) - 1;
+      if (to_packet >= cm.acr_packets) to_packet = cm.acr_packets - 1;
+      drift = real'(cm.acr_delays[to_packet] - cm.acr_delays[from_packet]) / real'(to_packet - from_packet);
+    end
+    target_offset = -drift * 65536.0 / real'(cm.frames);
+    mean = 0.0;
+    for (int i = first; i < n; i++) mean += real'(cm.acr_offsets[i]);
+    mean = mean / real'(n - first);
+    settled = mean - target_offset;
+    if (settled < 0.0) settled = -settled;
+    worst = 0;
+    for (int i = first; i < n; i++) begin
+      longint magnitude;
+      magnitude = cm.acr_errors[i] < 0 ? -cm.acr_errors[i] : cm.acr_errors[i];
+      if (magnitude > worst) worst = magnitude;
+    end
+    note($sformatf("circuit %0d (%s): delay drift %0.2f cycles a packet, offset %0.0f settled at %0.0f, worst error %0d/256",
+                   c, direction, drift, target_offset, mean, worst));
+    check(settled <= 0.15 * (target_offset < 0 ? -target_offset : target_offset) + 20000.0,
+          $sformatf("circuit %0d: frequency offset %0.0f does not cancel the drift (%0.0f)", c, mean,
+                    target_offset));
+    check(worst < 256 * 256, $sformatf("circuit %0d: error %0d/256 cycles not bounded", c, worst));
+    if (direction == "fast") check(mean > 0.0, $sformatf("circuit %0d: fast far end needs a higher word", c));
+    if (direction == "slow") check(mean < 0.0, $sformatf("circuit %0d: slow far end needs a lower word", c));
+  endtask
+
+  task test_acr();
+    int circuits[$] = '{11, 12, 14, 15, 16, 17};
+    longint accepted_total;
+    bit [31:0] delays[$];
+
+    set_ssrc_base(32'h3C3C_3C00);
+
+    // Closed loop with the far ends fast and slow by 30 and 24 cycles a packet
+    acr_window_of_test = 1;
+    set_acr(20, 18, 1, 32'h3000_0000);
+    open_circuit(11, 10, 4, 3, 8'h11, 7'd11);
+    open_circuit(12, 10, 4, 3, 8'h12, 7'd12);
+    open_circuit(14, 8, 8, 3, 8'h14, 7'd14);
+    far_stamp_base[11] = rng.next();
+    far_stamp_base[12] = rng.next();
+    far_stamp_base[14] = rng.next();
+    far_stamp_step[11] = 3 * 40 + 30;
+    far_stamp_step[12] = 3 * 40 - 24;
+    far_stamp_step[14] = 3 * 64 + 5;
+    request_enable[11] = 1;
+    request_enable[12] = 1;
+    request_enable[14] = 1;
+    request_rate = 100;
+    fork
+      acr_loop_circuit(11, 110);
+      acr_loop_circuit(12, 110);
+      acr_loop_circuit(14, 80);
+    join
+    wait_egress_empty();
+    repeat (40) @(posedge vif.clk_core);
+    check_loop(11, 50, "fast");
+    check_loop(12, 50, "slow");
+    check_loop(14, 35, "fast");
+    check(model.circuit[14].words_sent * 2 == 80, "64-byte payloads: one word every two packets");
+
+    // Saturation with the largest gains, back-to-back packets of one circuit and wild stamps
+    set_acr(31, 31, 0, 32'h8000_0000);
+    open_circuit(15, 4, 10, 2, 8'h15, 7'd15);
+    for (int q = 0; q < 8; q++) begin
+      beat_t beats[$];
+      make_packet(beats, 15, bench_ssrc_base, 16'(q), rng.next(), 40, 15);
+      push_beats(beats);
+    end
+    wait_egress_empty();
+
+    // Window minimum across half the delay range, with a paused last beat
+    set_acr(3, 1, 2, 32'h0000_0100);
+    open_circuit(16, 5, 8, 2, 8'h16, 7'd16);
+    delays = '{32'h000100, 32'h7FFF80, 32'h800120, 32'h000090, 32'hFFFF00, 32'h7FFE00, 32'h000010, 32'h400000};
+    for (int q = 0; q < 8; q++) begin
+      beat_t beats[$];
+      longint arrival;
+      arrival = cycle + 7 * (q + 1) + RACE_GUARD + 6;
+      make_packet(beats, 16, bench_ssrc_base, 16'(q), 32'(arrival) - delays[q], 40, 16);
+      push_beats(beats);
+    end
+    wait_egress_empty();
+    far_stamp_base[17] = 32'hFFFF_F000;
+    open_circuit(17, 4, 10, 2, 8'h17, 7'd17);
+    for (int q = 0; q < 8; q++) send(17, 16'(q), q % 3 == 0 ? 0 : 3 * q);
+    wait_egress_empty();
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+    check(freq_words_of(15) == 8, $sformatf("circuit 15 sent %0d words, expected 8", freq_words_of(15)));
+    check(freq_words_of(16) == 2, $sformatf("circuit 16 sent %0d words, expected 2", freq_words_of(16)));
+    check(freq_words_of(17) == 2, $sformatf("circuit 17 sent %0d words, expected 2", freq_words_of(17)));
+  endtask
+
+  // INGRESS
+  task test_ingress();
+    int circuits[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 17, 30, 31};
+    longint accepted_total;
+    int timeslots[6] = '{1, 3, 7, 32, 6, 13};
+    int frames[6] = '{40, 15, 9, 2, 7, 4};
+    bit [31:0] data;
+    int guard;
+    int next_in_line;
+
+    set_ssrc_base(32'h1357_9BC0);
+
+    // Six payload shapes, fabric ready at random, a disabled and an out-of-range circuit in the byte stream
+    for (int c = 0; c < 6; c++) begin
+      open_circuit(c, timeslots[c], frames[c], 2, 8'hFF, 7'(c + 40));
+      ingress_enable[c] = 1;
+    end
+    ingress_enable[6] = 1;
+    ingress_timeslots[6] = 4;
+    ingress_payload[6] = 40;
+    ingress_enable[45] = 1;
+    ingress_timeslots[45] = 4;
+    ingress_payload[45] = 40;
+    ingress_rate = 100;
+    out_ready_percent = 60;
+    wait_cycles(1500);
+
+    // A frame sync inside a frame restarts the packet
+    ingress_force_fsync[2] = 1;
+    wait_cycles(600);
+    ingress_force_fsync[4] = 1;
+    wait_cycles(1500);
+    ingress_rate = 90;
+    out_ready_percent = 30;
+    wait_cycles(1200);
+    quiesce();
+    for (int c = 0; c < 6; c++) read_value(circuit_register(c, OFFSET_TX_SEQUENCE), data);
+
+    // A new payload type shows in the next headers
+    write_expect(circuit_register(3, OFFSET_CONFIG), config_value(32, 2, 7'h7F, 1), 0, "payload type while enabled");
+
+    // Long back pressure: two halves queue, later packets are dropped and counted, and the sequence jumps
+    seen_circuits.delete();
+    seen_sequences.delete();
+    for (int c = 0; c < 4; c++) begin
+      close_circuit(c);
+      open_circuit(c, 4, 10, 2, 8'hFF, 7'(c + 60));
+      ingress_enable[c] = 1;
+    end
+    ingress_rate = 100;
+    ingress_avoid_races = 0;
+    out_ready_percent = 0;
+    wait_cycles(2200);
+    guard = 0;
+    while (ingress_sent[0] % 40 != 6 && guard < 1000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    out_ready_percent = 100;
+    wait_cycles(900);
+    quiesce();
+    ingress_avoid_races = 1;
+    read_value(REG_TX_OVERFLOWS, data);
+    check(data >= 32'd16, $sformatf("TX_OVERFLOWS is %0d after long back pressure", data));
+    for (int c = 0; c < 4; c++) begin
+      check(sequence_gaps(c) == 1, $sformatf("circuit %0d shows %0d sequence gaps, expected 1", c,
+                                             sequence_gaps(c)));
+    end
+
+    // Disable with a half leaving and one queued, then re-enable with a new shape
+    open_circuit(7, 4, 10, 2, 8'hFF, 7'd77);
+    out_ready_percent = 0;
+    ingress_avoid_races = 0;
+    ingress_enable[7] = 1;
+    ingress_rate = 100;
+    guard = 0;
+    while (model.circuit[7].packets_out == 0 && model.out_queue.size() < 2 && guard < 2000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    wait_cycles(60);
+    ingress_drain = 1;
+    while (ingress_sent[7] % 40 != 0) @(posedge vif.clk_core);
+    ingress_enable[7] = 0;
+    ingress_drain = 0;
+    wait_cycles(4);
+    check(vif.psn_out_valid === 1'b1, "first packet of circuit 7 is not offered while psn_out_ready is low");
+    close_circuit(7);
+    write_expect(circuit_register(7, OFFSET_CONFIG), config_value(8, 6, 7'd78, 1), 1,
+                 "enable while a half is still leaving");
+    out_ready_percent = 100;
+    wait_cycles(40);
+    check(model.out_queue.size() == 0 && model.out_current == null, "queued half of circuit 7 was not discarded");
+    open_circuit(7, 8, 6, 2, 8'hFF, 7'd78);
+    ingress_avoid_races = 1;
+    ingress_enable[7] = 1;
+    out_ready_percent = 80;
+    wait_cycles(2000);
+
+    // Every circuit overflows behind a stalled fabric, and the even ones are disabled with halves queued
+    quiesce();
+    for (int c = 0; c < CIRCUITS; c++) begin
+      if (model.circuit[c].enable) close_circuit(c);
+      open_circuit(c, 4, 10, 2, 8'hFF, 7'(c));
+      ingress_enable[c] = 1;
+    end
+    seen_circuits.delete();
+    seen_sequences.delete();
+    ingress_avoid_races = 0;
+    out_ready_percent = 0;
+    ingress_rate = 100;
+    wait_cycles(3 * 1280 + 300);
+    ingress_drain = 1;
+    while (ingress_busy()) @(posedge vif.clk_core);
+    ingress_rate = 0;
+    ingress_drain = 0;
+    // The packet next in line behind the stalled one is of a circuit that is disabled too
+    next_in_line = model.out_queue.size() > 0 ? model.out_queue[0].circuit : 0;
+    if (next_in_line % 2 == 1) close_circuit(next_in_line);
+    for (int c = 0; c < CIRCUITS; c += 2) close_circuit(c);
+    out_ready_percent = 100;
+    wait_cycles(800);
+    check(model.out_queue.size() == 0, "queued halves left after the fabric drained");
+
+    // Each even circuit is enabled again while its own bytes, without frame sync, arrive in every cycle
+    for (int c = 0; c < 64; c++) ingress_enable[c] = 0;
+    ingress_rate = 100;
+    ingress_avoid_races = 1;
+    for (int c = 0; c < CIRCUITS; c += 2) begin
+      ingress_unaligned[c] = 1;
+      ingress_enable[c] = 1;
+      wait_cycles(8);
+      open_circuit(c, 5, 8, 2, 8'hFF, 7'(c + 1));
+      wait_cycles(RACE_GUARD + 4);
+      ingress_enable[c] = 0;
+    end
+    for (int c = 0; c < CIRCUITS; c++) begin
+      ingress_unaligned[c] = 0;
+      ingress_sent[c] = 0;
+      ingress_enable[c] = 1;
+    end
+    out_ready_percent = 90;
+    wait_cycles(2 * 1280 + 200);
+
+    quiesce();
+    for (int c = 1; c < CIRCUITS; c += 2) begin
+      if (c != next_in_line) check(sequence_gaps(c) == 1, $sformatf("circuit %0d shows %0d sequence gaps after overflow, expected 1", c,
+                                             sequence_gaps(c)));
+    end
+
+    check_registers(circuits, accepted_total);
+    for (int c = 0; c < CIRCUITS; c++) begin
+      check(model.circuit[c].tx_sequence >= 2, $sformatf("circuit %0d built %0d packets after its last enable", c,
+                                                          model.circuit[c].tx_sequence));
+    end
+  endtask
+
+  // REGISTERS
+  task config_traffic(int c, bit [15:0] start, int count);
+    for (int q = start; q < start + 3; q++) send(c, 16'(q));
+    for (int q = start + 3; q < start + count; q++) begin
+      pace(c, 16'(q), 3);
+      send(c, 16'(q));
+    end
+    stop_after(c, 16'(start + count - 1));
+  endtask
+
+  task test_config();
+    int circuits[$] = '{0, 4, 5, 17, 31};
+    longint accepted_total;
+    bit [31:0] data;
+    bit refused;
+    int unmapped_offsets[6] = '{'h10, 'h14, 'h18, 'h1C, 'h38, 'h3C};
+
+    // Reset values of every register
+    read_expect(REG_ID, ID_VALUE, '1, "ID");
+    read_expect(REG_STATUS, 32'h1, '1, "STATUS");
+    for (int a = 'h8; a <= 'h1C; a += 4) read_expect(12'(a), 0, '1, "global reset value");
+    for (int c = 0; c < CIRCUITS; c++) begin
+      read_expect(circuit_register(c, OFFSET_CONFIG), 0, '1, "CIRCUIT_CONFIG reset value");
+      read_expect(circuit_register(c, OFFSET_PLAYOUT), PLAYOUT_CONFIG_RESET, '1, "PLAYOUT_CONFIG reset value");
+      read_expect(circuit_register(c, OFFSET_STATUS), 0, '1, "CIRCUIT_STATUS reset value");
+      read_expect(circuit_register(c, OFFSET_TX_SEQUENCE), 0, '1, "TX_SEQUENCE reset value");
+      if (c % 8 == 0 || c == CIRCUITS - 1) begin
+        for (int k = 0; k < 6; k++) read_expect(circuit_register(c, OFFSET_COUNTERS + 6'(4 * k)), 0, '1,
+                                                "counter reset value");
+      end
+    end
+
+    // Unmapped addresses and read-only registers
+    foreach (unmapped_offsets[i]) begin
+      for (int c = 0; c < CIRCUITS; c += 15) begin
+        reg_read(circuit_register(c, 6'(unmapped_offsets[i])), data, refused);
+        reg_write(circuit_register(c, 6'(unmapped_offsets[i])), 32'hFFFF_FFFF, refused);
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      bit [11:0] address;
+      address = i < 4 ? 12'('h20 + 4 * i) : (i == 4 ? 12'h7FC : 12'(rng.range('h20, 'h7FF)));
+      reg_read(address, data, refused);
+      check(refused && data == 0, $sformatf("unmapped 0x%03h: pslverr %0d data 0x%08h", address, refused, data));
+      write_expect(address, 32'hA5A5_A5A5, 1, "unmapped global address");
+    end
+    write_expect(REG_ID, 32'h0, 1, "ID is read-only");
+    write_expect(REG_STATUS, 32'h0, 1, "STATUS is read-only");
+    write_expect(REG_HEADER_ERRORS, 32'h5, 1, "HEADER_ERRORS is read-only");
+    write_expect(REG_TX_OVERFLOWS, 32'h5, 1, "TX_OVERFLOWS is read-only");
+    for (int k = 0; k < 6; k++) write_expect(circuit_register(17, OFFSET_COUNTERS + 6'(4 * k)), 32'h9, 1,
+                                             "counters are read-only");
+    write_expect(circuit_register(17, OFFSET_STATUS), 32'hFFFF_FFFF, 1, "CIRCUIT_STATUS is read-only");
+    write_expect(circuit_register(17, OFFSET_TX_SEQUENCE), 32'hFFFF_FFFF, 1, "TX_SEQUENCE is read-only");
+    read_expect(REG_ID, ID_VALUE, '1, "ID after a refused write");
+
+    // Reserved bits, and address bits 1:0
+    write_expect(REG_SSRC_BASE, 32'hFFFF_FFFF, 0, "SSRC_BASE");
+    read_expect(REG_SSRC_BASE, 32'hFFFF_FFC0, '1, "SSRC_BASE reserved bits");
+    write_expect(REG_ACR_CONTROL | 12'h3, 32'hFFFF_FFFF, 0, "ACR_CONTROL through byte address 0x013");
+    read_expect(REG_ACR_CONTROL, 32'h0007_1F1F, '1, "ACR_CONTROL reserved bits");
+    read_expect(REG_ACR_CONTROL | 12'h2, 32'h0007_1F1F, '1, "ACR_CONTROL through byte address 0x012");
+    write_expect(REG_PLAYOUT_CONTROL, 32'hFFFF_FFFF, 0, "PLAYOUT_CONTROL");
+    read_expect(REG_PLAYOUT_CONTROL, 32'h0000_001F, '1, "PLAYOUT_CONTROL reserved bits");
+    write_expect(REG_FREQ_NOMINAL, 32'hFFFF_FFFF, 0, "FREQ_NOMINAL");
+    read_expect(REG_FREQ_NOMINAL, 32'hFFFF_FFFF, '1, "FREQ_NOMINAL");
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'hFFFF_FFFF, 0, "PLAYOUT_CONFIG of a disabled circuit");
+    read_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0FFF, '1, "PLAYOUT_CONFIG reserved bits");
+    write_expect(circuit_register(31, OFFSET_CONFIG), 32'hFFFF_FFFE, 0, "CIRCUIT_CONFIG of a disabled circuit");
+    read_expect(circuit_register(31, OFFSET_CONFIG), 32'h7F3F_1F00, '1, "CIRCUIT_CONFIG reserved bits");
+    write_expect(REG_PLAYOUT_CONTROL, 32'h0, 0, "PLAYOUT_CONTROL");
+    write_expect(REG_ACR_CONTROL, 32'h0000_0305, 0, "ACR_CONTROL");
+
+    // Enable rules
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0122, 0, "PLAYOUT_CONFIG");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(1, 39, 0, 1), 1, "enable with 39-byte payload");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(8, 9, 0, 1), 1, "enable with 72-byte payload");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(32, 32, 0, 1), 1,
+                 "enable with 1024-byte payload");
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0022, 0, "TARGET 0 while disabled");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(4, 10, 0, 1), 1, "enable with TARGET 0");
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0922, 0, "TARGET 9 while disabled");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(4, 10, 0, 1), 1, "enable with TARGET K");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(8, 7, 0, 1), 1, "enable with TARGET above K");
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0522, 0, "TARGET 5 while disabled");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(8, 8, 0, 1), 0, "enable with TARGET K - 1");
+    read_expect(circuit_register(31, OFFSET_STATUS), 32'h0000_0061, 32'h0000_00F3, "enabled with K = 6");
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0622, 1, "TARGET K while enabled");
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0022, 1, "TARGET 0 while enabled");
+    write_expect(circuit_register(31, OFFSET_PLAYOUT), 32'h0000_0133, 0, "TARGET 1 while enabled");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(8, 8, 7'h33, 1), 0, "payload type while enabled");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(4, 16, 7'h33, 1), 1, "new shape while enabled");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(5, 10, 0, 0), 0, "disable with a new shape");
+    write_expect(circuit_register(31, OFFSET_CONFIG), config_value(5, 10, 0, 1), 0, "enable with 50-byte payload");
+    read_expect(circuit_register(31, OFFSET_STATUS), 32'h0000_0061, 32'h0000_00F3, "enabled with K = 6");
+    close_circuit(31);
+
+    // Shape writes to a running circuit are refused while it and its neighbor carry traffic
+    set_ssrc_base(32'h4444_4440);
+    set_acr(12, 5, 0, 32'h0101_0101);
+    open_circuit(4, 4, 10, 3, 8'h44, 7'd4);
+    open_circuit(5, 10, 6, 2, 8'h55, 7'd5);
+    ingress_enable[4] = 1;
+    ingress_enable[5] = 1;
+    ingress_rate = 50;
+    request_enable[4] = 1;
+    request_enable[5] = 1;
+    request_rate = 60;
+    fork
+      config_traffic(4, 16'd300, 30);
+      config_traffic(5, 16'd900, 25);
+      begin
+        wait_playing(4);
+        wait_playing(5);
+        wait_cycles(300);
+        write_expect(circuit_register(4, OFFSET_CONFIG), config_value(4, 16, 7'd4, 1), 1, "FRAMES of a running circuit");
+        wait_cycles(200);
+        write_expect(circuit_register(4, OFFSET_CONFIG), config_value(5, 10, 7'd4, 1), 1,
+                     "TIMESLOTS of a running circuit");
+        write_expect(circuit_register(5, OFFSET_CONFIG), config_value(10, 5, 7'd5, 1), 1, "FRAMES of a running circuit");
+        wait_cycles(200);
+        write_expect(circuit_register(4, OFFSET_PLAYOUT), 32'h0000_0944, 1, "TARGET K of a running circuit");
+        read_expect(circuit_register(4, OFFSET_CONFIG), config_value(4, 10, 7'd4, 1), '1, "shape unchanged");
+        read_expect(circuit_register(4, OFFSET_STATUS), 32'h0000_0097, 32'h0000_00F7, "circuit 4 still plays");
+      end
+    join
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+    expect_counter(4, RX_ACCEPTED, 30, "circuit 4 traffic unchanged");
+    expect_counter(5, RX_ACCEPTED, 25, "circuit 5 traffic unchanged");
+    expect_counter(4, RX_LOST, 0, "circuit 4 traffic unchanged");
+    expect_counter(5, RX_LOST, 0, "circuit 5 traffic unchanged");
+  endtask
+
+  // PLAYOUT
+  task test_playout();
+    int circuits[$] = '{21, 22, 23, 24, 25};
+    longint accepted_total;
+    bit [31:0] data;
+    beat_t beats[$];
+    int guard;
+
+    set_ssrc_base(32'h0F0F_0F00);
+    set_acr(8, 2, 0, 32'h0000_8000);
+
+    // Idle pattern of a disabled circuit, and 0xFF for circuits out of range
+    write_expect(circuit_register(25, OFFSET_PLAYOUT), 32'h0000_0181, 0, "IDLE of a disabled circuit");
+    request_enable[25] = 1;
+    request_enable[32] = 1;
+    request_enable[45] = 1;
+    request_enable[63] = 1;
+    request_rate = 100;
+    request_burst = 3;
+    wait_cycles(200);
+
+    // Start at a frame sync once the target is full
+    open_circuit(21, 5, 8, 4, 8'h3C, 7'd21);
+    open_circuit(22, 4, 10, 2, 8'hC3, 7'd22);
+    far_sequence_base[21] = 16'd10;
+    request_enable[21] = 1;
+    request_enable[22] = 1;
+    for (int q = 10; q < 13; q++) send(21, 16'(q));
+    wait_egress_empty();
+    wait_cycles(800);
+    read_expect(circuit_register(21, OFFSET_STATUS), 32'h0000_0093, 32'h0000_00F7, "waiting below the target");
+    check(model.circuit[21].play_state == PLAY_WAITING, "circuit 21 should wait below its target");
+    send(21, 16'd13);
+    wait_playing(21);
+    read_expect(circuit_register(21, OFFSET_STATUS), 32'h000A_0097, 32'hFFFF_00F7, "playing from sequence 10");
+
+    // IDLE takes effect at once, here on a circuit that is enabled but not acquired
+    request_enable[22] = 0;
+    wait_cycles(RACE_GUARD + 12);
+    write_expect(circuit_register(22, OFFSET_PLAYOUT), 32'h0000_025A, 0, "new IDLE");
+    wait_cycles(RACE_GUARD + 12);
+    request_enable[22] = 1;
+
+    // A lost turn plays the idle pattern
+    for (int q = 14; q <= 20; q++) begin
+      pace(21, 16'(q), 3);
+      if (q != 17) send(21, 16'(q));
+    end
+
+    // A packet still arriving when its turn begins: the turn is lost and the packet ends late. Its header is taken
+    // near the end of the turn before, its payload waits 120 cycles, and the requests of the circuit stop at the
+    // turn boundary until the header is well behind.
+    pace(21, 16'd21, 3);
+    send(21, 16'd21);
+    request_until[21] = 22;
+    guard = 0;
+    while (!(model.circuit[21].playing_sequence == 21 && model.circuit[21].byte_index >= 30) && guard < 20000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    make_packet(beats, 21, bench_ssrc_base, 16'd22, far_stamp(21, 16'd22), 40, 21);
+    beats[2].pause = 120;
+    push_beats(beats);
+    guard = 0;
+    while (!(model.circuit[21].playing_sequence == 22 && model.circuit[21].byte_index == 0 &&
+             cycle - beat_seen[21] > RACE_GUARD + 4) && guard < 20000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    check(model.circuit[21].slot_state[model.circuit[21].playing_slot] == SLOT_FILLING,
+          "packet 22 should still be arriving when its turn begins");
+    request_until[21] = -1;
+    wait_egress_empty();
+    for (int q = 23; q <= 30; q++) begin
+      pace(21, 16'(q), 3);
+      send(21, 16'(q));
+    end
+    stop_after(21, 16'd30);
+    expect_counter(21, RX_LOST, 2, "gap at 17 and the turn of 22");
+    expect_counter(21, RX_LATE, 1, "22 arrived into the turn that began");
+    check(freq_words_of(21) == 19, $sformatf("circuit 21 sent %0d words, expected 19", freq_words_of(21)));
+
+    // Depth adaptation over windows of two turns, on circuits enabled after it is set
+    request_enable[21] = 0;
+    request_enable[22] = 0;
+    wait_cycles(RACE_GUARD + 12);
+    close_circuit(21);
+    close_circuit(22);
+    set_playout_control(1, 1);
+    open_circuit(23, 4, 10, 2, 8'h23, 7'd23);
+    open_circuit(24, 8, 5, 6, 8'h24, 7'd24);
+    request_enable[23] = 1;
+    request_enable[24] = 1;
+    fork
+      begin
+        for (int q = 0; q < 7; q++) send(23, 16'(q));
+        for (int q = 7; q < 40; q++) begin
+          pace(23, 16'(q), 6);
+          send(23, 16'(q));
+        end
+        stop_after(23, 16'd39);
+      end
+      begin
+        // The ring runs dry until a window ends on a zero fill, and refills during the last lost turn, so that the
+        // pause is the only decision and every later window is quiet
+        bit [15:0] resume;
+        for (int q = 0; q < 6; q++) send(24, 16'(q));
+        for (int q = 6; q < 12; q++) begin
+          pace(24, 16'(q), 3);
+          send(24, 16'(q));
+        end
+        guard = 0;
+        while (!model.circuit[24].pause_pending && guard < 20000) begin
+          @(posedge vif.clk_core);
+          guard++;
+        end
+        resume = model.circuit[24].playing_sequence + 16'd1;
+        for (int q = 0; q < 4; q++) send(24, resume + 16'(q));
+        for (int q = 4; q < 20; q++) begin
+          pace(24, resume + 16'(q), 3);
+          send(24, resume + 16'(q));
+        end
+        stop_after(24, resume + 16'd19);
+      end
+    join
+    check(model.circuit[23].turns_skipped > 0, "circuit 23 never skipped a turn with a deep ring");
+    check(model.circuit[24].turns_paused == 1, $sformatf("circuit 24 paused %0d times, expected once",
+                                                         model.circuit[24].turns_paused));
+    expect_counter(24, RX_LOST, model.circuit[24].turns_lost, "lost turns while the ring ran dry");
+    set_playout_control(0, 0);
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+  endtask
+
+  // RESETS
+  // Random circuits, settings and traffic, so that a reset starts from an arbitrary state
+  bit traffic_running;
+  longint last_setup;
+  longint last_done;
+
+  task random_traffic_circuit(int c, int count);
+    bit [15:0] start;
+    int guard;
+    start = 16'(rng.next());
+    far_sequence_base[c] = start;
+    for (int q = 0; q < 3 && traffic_running; q++) send(c, start + 16'(q));
+    for (int q = 3; q < count && traffic_running && model.circuit[c].enable; q++) begin
+      guard = 0;
+      while (traffic_running && guard < 20000 && model.circuit[c].enable && !near(c, start + 16'(q), 3)) begin
+        @(posedge vif.clk_core);
+        guard++;
+      end
+      if (traffic_running && model.circuit[c].enable) begin
+        if (rng.chance(10)) send(c, start + 16'(q + 1));
+        send(c, start + 16'(q));
+        if (rng.chance(5)) push_malformed(c, start + 16'(q + 1), rng.range(1, 12));
+      end
+    end
+  endtask
+
+  task random_start(int circuits[$]);
+    int shapes[5][2] = '{'{4, 10}, '{8, 8}, '{5, 9}, '{3, 15}, '{2, 28}};
+    set_ssrc_base(rng.next());
+    set_acr(rng.range(0, 31), rng.range(0, 31), rng.range(0, 3), rng.next());
+    set_playout_control(rng.range(0, 3), rng.chance(30));
+    foreach (circuits[i]) begin
+      int shape;
+      int slots;
+      shape = rng.range(0, 4);
+      slots = ring_slots(shapes[shape][0] * shapes[shape][1]);
+      open_circuit(circuits[i], shapes[shape][0], shapes[shape][1], rng.range(1, slots - 1), 8'(rng.next()),
+                   7'(rng.next()));
+      far_stamp_base[circuits[i]] = rng.next();
+      ingress_enable[circuits[i]] = 1;
+      request_enable[circuits[i]] = 1;
+    end
+    ingress_rate = rng.range(50, 100);
+    request_rate = rng.range(50, 100);
+    out_ready_percent = rng.range(20, 100);
+    traffic_running = 1;
+    foreach (circuits[i]) begin
+      fork
+        automatic int c = circuits[i];
+        random_traffic_circuit(c, 60);
+      join_none
+    end
+  endtask
+
+  task stop_generators();
+    traffic_running = 0;
+    out_ready_percent = 100;
+    in_queue.delete();
+    vif.psn_in_valid = 0;
+    request_rate = 0;
+    ingress_rate = 0;
+    for (int c = 0; c < 64; c++) begin
+      ingress_enable[c] = 0;
+      request_enable[c] = 0;
+      ingress_sent[c] = 0;
+      request_position[c] = 0;
+      request_until[c] = -1;
+    end
+  endtask
+
+  // Every register reads its reset value once the core is ready
+  task check_reset_values(string why);
+    read_expect(REG_ID, ID_VALUE, '1, why);
+    read_expect(REG_STATUS, 32'h1, '1, why);
+    for (int a = 'h8; a <= 'h1C; a += 4) read_expect(12'(a), 0, '1, why);
+    for (int c = 0; c < CIRCUITS; c += 3) begin
+      read_expect(circuit_register(c, OFFSET_CONFIG), 0, '1, why);
+      read_expect(circuit_register(c, OFFSET_PLAYOUT), PLAYOUT_CONFIG_RESET, '1, why);
+      read_expect(circuit_register(c, OFFSET_STATUS), 0, '1, why);
+      read_expect(circuit_register(c, OFFSET_TX_SEQUENCE), 0, '1, why);
+      for (int k = 0; k < 6; k++) read_expect(circuit_register(c, OFFSET_COUNTERS + 6'(4 * k)), 0, '1, why);
+    end
+  endtask
+
+  // Short traffic on fresh circuits after a reset
+  task traffic_after_reset(int c, string why);
+    int circuits[$];
+    longint accepted_total;
+    circuits.push_back(c);
+    set_ssrc_base(32'h2468_ACE0);
+    set_acr(10, 4, 0, 32'h0300_0000);
+    open_circuit(c, 4, 10, 2, 8'h5C, 7'd1);
+    far_stamp_base[c] = rng.next();
+    far_sequence_base[c] = 16'd77;
+    ingress_enable[c] = 1;
+    ingress_rate = 100;
+    request_enable[c] = 1;
+    request_rate = 100;
+    config_traffic(c, 16'd77, 8);
+    quiesce();
+    check_registers(circuits, accepted_total);
+    expect_counter(c, RX_ACCEPTED, 8, why);
+    check(model.circuit[c].packets_out >= 2, $sformatf("%s: no ingress packets after the reset", why));
+  endtask
+
+  // APB access whose setup phase is the first pclk cycle after the current time
+  task access_now(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata,
+                            output bit refused, output bit aborted);
+    apb_transfer(write, address, wdata, rdata, refused, last_setup, last_done, aborted);
+  endtask
+
+  task test_reset_core();
+    int circuits[$] = '{0, 6, 11, 19, 27, 31};
+    bit [31:0] rdata;
+    bit refused;
+    bit aborted;
+    real core_reset_ns;
+
+    core_reset_ns = 4.0 * core_period_ns;
+
+    // Reset in mid-traffic from a random state
+    random_start(circuits);
+    wait_cycles(rng.range(1500, 2500));
+    #(rng.range(0, 1200) / 100.0);
+    core_reset_pulse(core_reset_ns);
+    stop_generators();
+    access_now(0, REG_ID, 0, rdata, refused, aborted);
+    check(refused && rdata == 0, $sformatf("read in the first pclk cycle after rst_n: pslverr %0d data 0x%08h",
+                                           refused, rdata));
+    access_now(1, REG_SSRC_BASE, 32'hFFFF_FFC0, rdata, refused, aborted);
+    check(refused, "write in the core's memory clear should end with pslverr");
+    wait_ready();
+    check_reset_values("after rst_n in mid-traffic");
+    traffic_after_reset(9, "traffic after rst_n");
+
+    // rst_n in each pclk cycle of an APB access
+    for (int edge_number = 0; edge_number < 14; edge_number++) begin
+      bit [11:0] address;
+      bit write;
+      write = edge_number % 2;
+      address = write ? REG_FREQ_NOMINAL : REG_ID;
+      fork
+        begin
+          access_now(write, address, 32'h1357_2468, rdata, refused, aborted);
+          check(!aborted, $sformatf("access with rst_n at pclk edge %0d never ended", edge_number));
+          if (!refused && !write) begin
+            check(rdata == ID_VALUE, $sformatf("read of ID completed across rst_n with 0x%08h", rdata));
+          end
+          if (refused && !write) check(rdata == 0, "refused read returned data");
+        end
+        begin
+          repeat (edge_number + 1) @(posedge vif.pclk);
+          #(rng.range(0, 1900) / 100.0);
+          core_reset_pulse(core_reset_ns);
+        end
+      join
+      access_now(0, REG_SSRC_BASE, 0, rdata, refused, aborted);
+      check(refused, "read in the first pclk cycle after rst_n should end with pslverr");
+      wait_ready();
+      read_expect(REG_FREQ_NOMINAL, 0, '1, $sformatf("FREQ_NOMINAL after rst_n at pclk edge %0d", edge_number));
+      read_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after rst_n at pclk edge %0d", edge_number));
+    end
+    traffic_after_reset(30, "traffic after rst_n during APB accesses");
+  endtask
+
+  task test_reset_apb();
+    int circuits[$] = '{3, 12, 26};
+    longint accepted_total;
+    bit [31:0] rdata;
+    bit refused;
+    bit aborted;
+    bit [31:0] old_idle;
+
+    set_ssrc_base(32'h0ACE_0000);
+    set_acr(11, 5, 0, 32'h0055_0000);
+    open_circuit(3, 4, 10, 3, 8'h33, 7'd3);
+    open_circuit(12, 8, 8, 2, 8'hCC, 7'd12);
+    open_circuit(26, 5, 9, 3, 8'h66, 7'd26);
+    foreach (circuits[i]) begin
+      far_stamp_base[circuits[i]] = rng.next();
+      ingress_enable[circuits[i]] = 1;
+      request_enable[circuits[i]] = 1;
+    end
+    ingress_rate = 100;
+    request_rate = 100;
+    out_ready_percent = 80;
+
+    fork
+      config_traffic(3, 16'd4000, 60);
+      config_traffic(12, 16'd100, 45);
+      config_traffic(26, 16'd65000, 60);
+      begin
+        wait_playing(3);
+        for (int edge_number = 0; edge_number < 20; edge_number++) begin
+          bit write;
+          bit [31:0] value;
+          bit [11:0] address;
+          write = edge_number % 4 != 3;
+          value = {20'b0, 4'h1, 8'(edge_number * 7 + 1)};
+          address = write ? circuit_register(30, OFFSET_PLAYOUT) : circuit_register(3, OFFSET_COUNTERS);
+          old_idle = model.circuit[30].playout_word();
+          fork
+            access_now(write, address, value, rdata, refused, aborted);
+            begin
+              repeat (edge_number + 1) @(posedge vif.pclk);
+              #(rng.range(0, 1900) / 100.0);
+              vif.presetn = 0;
+              apb_abort = 1;
+              vif.psel = 0;
+              vif.penable = 0;
+              #(6 * 20.0);
+              vif.presetn = 1;
+              apb_abort = 0;
+            end
+          join
+          // An access cut by the reset may still have been carried out by the core
+          if (!aborted && !write) model.apb_access(write, address, value, rdata, refused, last_setup, last_done);
+          drain_model_findings();
+          access_now(0, circuit_register(30, OFFSET_PLAYOUT), 0, rdata, refused, aborted);
+          check(!refused && !aborted, "read of PLAYOUT_CONFIG after presetn ended with pslverr");
+          if (write) begin
+            check(rdata == old_idle || rdata == value,
+                  $sformatf("PLAYOUT_CONFIG 0x%08h after an access cut by presetn, neither 0x%08h nor 0x%08h", rdata,
+                            old_idle, value));
+            model.circuit[30].idle = rdata[7:0];
+            model.circuit[30].target = int'(rdata[11:8]);
+          end
+          read_expect(REG_SSRC_BASE, 32'h0ACE_0000, '1, $sformatf("access after presetn at pclk edge %0d",
+                                                                   edge_number));
+          wait_cycles(rng.range(20, 200));
+        end
+      end
+    join
+
+    // An access in the first pclk cycle after presetn rises is served normally
+    @(posedge vif.pclk);
+    vif.presetn = 0;
+    apb_abort = 1;
+    repeat (6) @(posedge vif.pclk);
+    #(rng.range(100, 1800) / 100.0);
+    vif.presetn = 1;
+    apb_abort = 0;
+    access_now(0, REG_SSRC_BASE, 0, rdata, refused, aborted);
+    check(!refused && rdata == 32'h0ACE_0000, $sformatf("first access after presetn: pslverr %0d data 0x%08h",
+                                                         refused, rdata));
+
+    quiesce();
+    check_registers(circuits, accepted_total);
+    expect_counter(3, RX_ACCEPTED, 60, "traffic carried on through presetn");
+    expect_counter(12, RX_ACCEPTED, 45, "traffic carried on through presetn");
+    expect_counter(26, RX_ACCEPTED, 60, "traffic carried on through presetn");
+    expect_counter(3, RX_LOST, 0, "traffic carried on through presetn");
+  endtask
+
+  task test_reset_both();
+    int circuits[$] = '{1, 8, 15, 22, 29};
+    bit [31:0] rdata;
+    bit refused;
+    bit aborted;
+
+    for (int round = 0; round < 3; round++) begin
+      random_start(circuits);
+      wait_cycles(rng.range(800, 2000));
+
+      // Both resets at their minimum lengths, from the same instant or apart by a few cycles
+      fork
+        begin
+          #(rng.range(0, 1300) / 100.0);
+          core_reset_pulse(4.0 * core_period_ns);
+        end
+        begin
+          if (round == 2) #(rng.range(0, 4000) / 100.0);
+          vif.presetn = 0;
+          apb_abort = 1;
+          #(6 * 20.0);
+          vif.presetn = 1;
+          apb_abort = 0;
+        end
+      join
+      stop_generators();
+      access_now(0, REG_STATUS, 0, rdata, refused, aborted);
+      check(refused && rdata == 0, $sformatf("access in the first pclk cycle after both resets: pslverr %0d data 0x%08h",
+                                             refused, rdata));
+      wait_ready();
+      check_reset_values($sformatf("after both resets, round %0d", round));
+    end
+    traffic_after_reset(20, "traffic after both resets");
+  endtask
