@@ -109,12 +109,15 @@ gathered so far are discarded and the byte becomes payload byte 0. When P bytes 
 
 Each circuit has two packing halves of 64 bytes. A packet is gathered in a free half, and is queued when complete. A
 queued half is free again once its last payload beat has left on ``psn_out``. If no half is free when a packet's first
-byte arrives, the whole packet (its P bytes) is dropped, TX_OVERFLOWS counts one, and the sequence number and
-timestamp still advance as if it had been sent, so the far end sees a gap.
+byte arrives, the whole packet (its P bytes) is dropped. At its last byte TX_OVERFLOWS counts one, and the sequence
+number and timestamp advance as if it had been sent, so the far end sees a gap. A dropped packet that a misplaced
+``ts_in_fsync`` restarts, or that a disable cuts short, is neither counted nor advanced.
 
 Each packet carries the circuit's sequence number and RTP timestamp. Both are set when the circuit is enabled (the
 sequence number to 0, the timestamp to the value of the block's cycle counter in that cycle), and advance after every
 packet, sent or dropped, by 1 and by frames x 9,720 (modulo 2^16 and 2^32).
+
+The block's cycle counter is 0 in the first cycle after the core reset ends and counts every ``clk_core`` cycle.
 
 Packets leave in the order in which they were completed. ``psn_out`` follows the valid/ready rule: a beat transfers in a
 cycle with ``psn_out_valid`` and ``psn_out_ready`` both high, and while ``psn_out_valid`` is high and ``psn_out_ready``
@@ -122,6 +125,9 @@ low the outputs hold. With ``psn_out_ready`` held high a packet's beats leave on
 started is always finished, and the payload type in its header is the one in force when its header was built.
 
 Disabling a circuit discards its queued halves that have not started to leave. A half that is leaving is finished.
+A half starts to leave when its first header beat enters the block's output queue, which holds at most four beats
+ahead of the port. A new half enters it only in a cycle in which a beat transfers or the queue is empty, so during
+back pressure no half of a disabled circuit leaves unless its first beat was already queued.
 
 Egress: packets to jitter buffers
 ---------------------------------
@@ -194,7 +200,8 @@ Depth adaptation is off unless PLAYOUT_CONTROL.ADAPT is set. It then measures th
 the starting one included) at each turn begin, over windows of 2^WINDOW turns. At the end of a window whose smallest
 fill exceeded the target, the next turn is skipped: its slot becomes empty and v advances by two. At the end of a window
 whose smallest fill was zero, the next turn is a pause: it plays the idle pattern and v does not advance. Otherwise
-nothing changes.
+nothing changes. A pause turn is not a turn of the window, so its fill is not measured and it does not count towards
+the window's length.
 
 ACR: frequency words
 --------------------

@@ -537,6 +537,11 @@ package ces_model_pkg;
     int offset_low;
     int offset_high;
 
+    // Bench cycles in which the block's cycle counter can be 0 after the last core reset, set by the bench
+    bit     zero_known;
+    longint zero_first;
+    longint zero_last;
+
     // Statistics
     int class_count[8];
     int freq_words_seen;
@@ -615,9 +620,18 @@ package ces_model_pkg;
       answer_known = 0;
       last_answer = 0;
       offset_known = 0;
+      zero_known = 0;
       offset_low = 0;
       offset_high = 0;
       foreach (class_count[i]) class_count[i] = 0;
+    endfunction
+
+    // rst_n rose after the edge of cycle rise. Its two-flop synchronizer ends the core reset two edges later, and
+    // the counter is 0 in the cycle after that, give or take the edge at which rst_n is seen.
+    function void core_reset_released(longint rise);
+      zero_known = 1;
+      zero_first = rise + 2;
+      zero_last = rise + 4;
     endfunction
 
     function void core_ready(longint now);
@@ -919,7 +933,8 @@ package ces_model_pkg;
                  cm.playing_sequence, cm.turn == TURN_PLAY ? "plays" : (cm.turn == TURN_LOST ? "lost" : "pause"),
                  cm.full_slots(), cm.window_turns, cm.window_minimum);
       end
-      if (adapt()) begin
+      // A pause turn is not a turn of the window
+      if (adapt() && cm.turn != TURN_PAUSE) begin
         fill = cm.full_slots();
         if (fill < cm.window_minimum) cm.window_minimum = fill;
         cm.window_turns++;
@@ -1003,9 +1018,10 @@ package ces_model_pkg;
         cm.aligned = 1;
         cm.gather_count = 0;
       end else if (fsync && (cm.gather_count % cm.timeslots) != 0) begin
-        // Restarted packet keeps its half, or stays dropped
+        // A restarted packet keeps its half. A dropped one ends uncounted, and its restart looks for a free half
+        // like any first byte.
         cm.gather_count = 0;
-        restarted = 1;
+        restarted = !cm.gather_drop;
       end
 
       if (cm.gather_count == 0 && !restarted) start_packet(cm, now);
@@ -1033,7 +1049,6 @@ package ces_model_pkg;
       end else begin
         cm.gather_half = -1;
         cm.gather_drop = 1;
-        tx_overflows.add(now, 1);
       end
     endfunction
 
@@ -1051,7 +1066,9 @@ package ces_model_pkg;
         cm.half_state[cm.gather_half] = HALF_QUEUED;
         out_queue.push_back(packet);
       end else begin
+        // A dropped packet is counted at its last byte
         cm.packets_dropped++;
+        tx_overflows.add(now, 1);
       end
       cm.gather_half = -1;
       cm.gather_drop = 0;
@@ -1137,7 +1154,7 @@ package ces_model_pkg;
         learn_stamp(out_current, {data[7:0], data[15:8], data[23:16], data[31:24]}, now);
       end
       if (((data ^ expect_data) & care) != 0 || keep !== expect_keep || last !== expect_last) begin
-        error(now, $sformatf("psn_out beat %0d of circuit %0d sequence %0d: data 0x%016h keep 0x%02h last %0d, expected 0x%016h keep 0x%02h last %0d",
+        error(now, $sformatf("psn_out beat %0d where circuit %0d sequence %0d is due: data 0x%016h keep 0x%02h last %0d, expected 0x%016h keep 0x%02h last %0d",
                              out_beat, out_current.circuit, out_current.sequence_number, data, keep, last,
                              expect_data & care, expect_keep, expect_last));
       end
@@ -1181,6 +1198,10 @@ package ces_model_pkg;
       cm.stamp_known = 1;
       low = int'(base - 32'(cm.enable_done));
       high = int'(base - 32'(cm.enable_setup));
+      if (zero_known && (longint'(low) > -zero_first || longint'(high) < -zero_last)) begin
+        error(now, $sformatf("first stamp 0x%08h of circuit %0d puts the cycle counter at 0 between cycles %0d and %0d, not between %0d and %0d",
+                             stamp, packet.circuit, -high, -low, zero_first, zero_last));
+      end
       if (!offset_known) begin
         offset_known = 1;
         offset_low = low;

@@ -227,8 +227,11 @@ module ces_packetizer #(
   assign word      = 3'(beat - 4'd2);
 
   // The staged half is taken from the queue independently of psn_out_ready, which keeps the port off the shift.
+  // A half starts only while the port moves or is empty, so under back pressure a disable still finds the next half
+  // staged and discards it, rather than sending a packet that was never offered.
   assign pop   = queue_valid[0] && !staged_valid && !discard_busy;
-  assign start = staged_valid && core_ready && !discard_busy && (!active || (issue && last_beat));
+  assign start = staged_valid && core_ready && !discard_busy && (!active || (issue && last_beat)) &&
+                 (transfer || outstanding == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,7 +281,8 @@ module ces_packetizer #(
   end
 
   // LEAVING HALF
-  // The half is handed back once its last word is read. Its last beat may still wait for the fabric.
+  // The half is handed back only when its last beat has left the port, not when its last word is read, because a
+  // first byte that arrives while that beat waits for the fabric must still find the half busy.
   logic       tail_valid;
   logic [4:0] tail_circuit;
   logic       tail_half;
@@ -295,7 +299,7 @@ module ces_packetizer #(
       end else if (transfer && psn_out_last) begin
         tail_valid <= 1'b0;
       end
-      completion_pending <= issue && last_beat;
+      completion_pending <= transfer && psn_out_last;
       half_free_valid    <= completion_pending || discard_remove;
     end
     if (issue && last_beat) begin

@@ -62,6 +62,24 @@ module ces_top #(
     .reset_out_n (rst_core_n)
   );
 
+  // Each unit takes the core reset through a register of its own, so that no single net carries it to every flop of
+  // the die within one cycle.
+  logic rst_regs_n;
+  logic rst_timebase_n;
+  logic rst_segmenter_n;
+  logic rst_packetizer_n;
+  logic rst_reassembler_n;
+  logic rst_playout_n;
+  logic rst_acr_n;
+
+  ces_reset_stage u_regs_reset        (.clk(clk_core), .reset_in_n(rst_core_n), .reset_out_n(rst_regs_n));
+  ces_reset_stage u_timebase_reset    (.clk(clk_core), .reset_in_n(rst_core_n), .reset_out_n(rst_timebase_n));
+  ces_reset_stage u_segmenter_reset   (.clk(clk_core), .reset_in_n(rst_core_n), .reset_out_n(rst_segmenter_n));
+  ces_reset_stage u_packetizer_reset  (.clk(clk_core), .reset_in_n(rst_core_n), .reset_out_n(rst_packetizer_n));
+  ces_reset_stage u_reassembler_reset (.clk(clk_core), .reset_in_n(rst_core_n), .reset_out_n(rst_reassembler_n));
+  ces_reset_stage u_playout_reset     (.clk(clk_core), .reset_in_n(rst_core_n), .reset_out_n(rst_playout_n));
+  ces_reset_stage u_acr_reset         (.clk(clk_core), .reset_in_n(rst_core_n), .reset_out_n(rst_acr_n));
+
   ces_reset_sync u_apb_reset (
     .clk         (pclk),
     .reset_in_n  (presetn),
@@ -138,7 +156,7 @@ module ces_top #(
 
   ces_regs #(.CIRCUITS(CIRCUITS)) u_regs (
     .clk                  (clk_core),
-    .rst_n                (rst_core_n),
+    .rst_n                (rst_regs_n),
     .scan_en              (scan_en),
     .apb_request          (apb_request),
     .apb_address          (apb_address),
@@ -186,7 +204,7 @@ module ces_top #(
 
   ces_timebase u_timebase (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_timebase_n),
     .time_count (time_count)
   );
 
@@ -239,7 +257,7 @@ module ces_top #(
 
   ces_segmenter #(.CIRCUITS(CIRCUITS)) u_segmenter (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_segmenter_n),
     .scan_en           (scan_en),
     .core_ready        (core_ready),
     .ts_in_data        (ts_in_data),
@@ -272,7 +290,7 @@ module ces_top #(
 
   ces_packetizer #(.CIRCUITS(CIRCUITS)) u_packetizer (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_packetizer_n),
     .core_ready        (core_ready),
     .cfg_payload       (cfg_payload),
     .cfg_words         (cfg_words),
@@ -383,16 +401,41 @@ module ces_top #(
   logic        acr_end;
   logic        acr_end_good;
 
+  // The egress stream is registered at the south edge before any decision, because psn_in has only 8.4 ns of the
+  // period left. The reassembler then takes its arrival time from a copy of the cycle counter one cycle late, so the
+  // time still names the cycle in which the port took the beat.
+  logic        psn_in_valid_q;
+  logic [63:0] psn_in_data_q;
+  logic [7:0]  psn_in_keep_q;
+  logic        psn_in_last_q;
+  logic [31:0] time_count_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_reassembler_n) begin
+      psn_in_valid_q <= 1'b0;
+      time_count_q   <= '0;
+    end else begin
+      psn_in_valid_q <= psn_in_valid && psn_in_ready;
+      time_count_q   <= time_count;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    psn_in_data_q <= psn_in_data;
+    psn_in_keep_q <= psn_in_keep;
+    psn_in_last_q <= psn_in_last;
+  end
+
   ces_reassembler #(.CIRCUITS(CIRCUITS)) u_reassembler (
     .clk                  (clk_core),
-    .rst_n                (rst_core_n),
+    .rst_n                (rst_reassembler_n),
     .core_ready           (core_ready),
-    .psn_in_data          (psn_in_data),
-    .psn_in_keep          (psn_in_keep),
-    .psn_in_last          (psn_in_last),
-    .psn_in_valid         (psn_in_valid),
+    .psn_in_data          (psn_in_data_q),
+    .psn_in_keep          (psn_in_keep_q),
+    .psn_in_last          (psn_in_last_q),
+    .psn_in_valid         (psn_in_valid_q),
     .psn_in_ready         (psn_in_ready),
-    .time_count           (time_count),
+    .time_count           (time_count_q),
     .cfg_enable           (cfg_enable),
     .cfg_payload          (cfg_payload),
     .cfg_words            (cfg_words),
@@ -447,7 +490,7 @@ module ces_top #(
 
   ces_playout #(.CIRCUITS(CIRCUITS)) u_playout (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (rst_playout_n),
     .scan_en            (scan_en),
     .ts_out_req         (ts_out_req),
     .ts_out_circuit     (ts_out_circuit),
@@ -509,7 +552,7 @@ module ces_top #(
 
   ces_acr #(.CIRCUITS(CIRCUITS)) u_acr (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_acr_n),
     .cfg_frames       (cfg_frames),
     .cfg_freq_nominal (cfg_freq_nominal),
     .cfg_kp           (cfg_kp),

@@ -60,7 +60,6 @@ class ces_bench;
   // Core reset bookkeeping, in bench cycles
   longint reset_fall;
   longint reset_rise;
-  longint ready_cycle;
   bit     ready_late_reported;
 
   // APB
@@ -165,9 +164,9 @@ class ces_bench;
     if (finished) return;
     finished = 1;
     drain_model_findings();
-    $display("SUMMARY %s: %0d cycles, %0d packets out checked, %0d answers checked, %0d frequency words, %0d APB accesses, %0d failures",
-             test_name, cycle, model.packets_checked_out, model.answers_checked, model.freq_words_seen, apb_accesses,
-             failures);
+    $display("SUMMARY %s: %0d cycles, %0d packets sent in, %0d bytes in, %0d packets out checked, %0d answers checked, %0d frequency words, %0d APB accesses, %0d failures (%0d stimulus races)",
+             test_name, cycle, packets_queued, ingress_bytes, model.packets_checked_out, model.answers_checked,
+             model.freq_words_seen, apb_accesses, failures, races);
     $display("SUMMARY %s: egress classes accepted %0d re-centre %0d duplicate %0d late %0d outside %0d malformed %0d disabled %0d header %0d",
              test_name, model.class_count[int'(CLASS_ACCEPTED)], model.class_count[int'(CLASS_RECENTRE)],
              model.class_count[int'(CLASS_DUPLICATE)], model.class_count[int'(CLASS_LATE)],
@@ -284,7 +283,8 @@ class ces_bench;
       int c;
       c = (ingress_pointer + k) % 64;
       if (ingress_enable[c] && (!ingress_drain || ingress_sent[c] % ingress_payload[c] != 0) &&
-          !(ingress_avoid_races && ingress_sent[c] % ingress_payload[c] == 0 && first_byte_risky(c))) begin
+          !(ingress_avoid_races && (ingress_sent[c] % ingress_payload[c] == 0 || ingress_force_fsync[c]) &&
+            first_byte_risky(c))) begin
         bit fsync;
         fsync = ingress_sent[c] % ingress_timeslots[c] == 0 && !ingress_unaligned[c];
         if (ingress_force_fsync[c]) begin
@@ -321,7 +321,6 @@ class ces_bench;
     // Readiness after a core reset
     if (!model.ready && !in_reset_window && cycle > reset_rise && vif.psn_in_ready === 1'b1) begin
       model.core_ready(cycle);
-      ready_cycle = cycle;
       check(cycle - reset_rise <= 271, $sformatf("core ready %0d cycles after rst_n rose", cycle - reset_rise));
     end
     if (!model.ready && !ready_late_reported && reset_rise > reset_fall && cycle > reset_rise + 271) begin
@@ -498,6 +497,7 @@ class ces_bench;
     #(length_ns);
     vif.rst_n = 1;
     reset_rise = cycle;
+    model.core_reset_released(reset_rise);
   endtask
 
   task wait_cycles(int count);
@@ -528,7 +528,6 @@ class ces_bench;
     finished = 0;
     reset_fall = 0;
     reset_rise = 1000000;
-    ready_cycle = 0;
     ready_late_reported = 0;
     apb_abort = 0;
     apb_accesses = 0;
@@ -635,6 +634,7 @@ class ces_bench;
     vif.presetn = 1;
     vif.rst_n = 1;
     reset_rise = cycle;
+    model.core_reset_released(reset_rise);
     wait_ready();
 
     case (test_name)

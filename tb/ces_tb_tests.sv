@@ -290,6 +290,7 @@
       ahead = int'($signed(work_next[c] - playing));
       if (ahead <= cm.slots - 2) begin
         send(c, work_next[c]);
+        if (rng.chance(15)) send(c, work_next[c]);
         work_next[c]++;
         return;
       end
@@ -312,6 +313,7 @@
     longint accepted_total;
     real egress_pct;
     real acr_pct;
+    bit [31:0] data;
 
     set_ssrc_base(32'h5A5A_1C40);
     set_acr(12, 6, 0, 32'h4000_0000);
@@ -370,6 +372,13 @@
     $display("FIGURE egress_accept_pct %0.2f", egress_pct);
     $display("FIGURE acr_update_pct %0.2f", acr_pct);
     $display("FIGURE cycles %0d", cycle);
+
+    // Circuits disabled in mid-turn answer with their idle pattern
+    for (int c = 0; c < CIRCUITS; c++) close_circuit(c);
+    request_rate = 100;
+    wait_cycles(600);
+    quiesce();
+    for (int c = 0; c < CIRCUITS; c += 5) read_value(circuit_register(c, OFFSET_STATUS), data);
   endtask
 
   // EGRESS CLASSIFICATION
@@ -697,6 +706,19 @@
     expect_counter(9, RX_DUPLICATE, 0, "malformed packets take no slot");
     expect_counter(10, RX_DUPLICATE, 0, "malformed packets take no slot");
     check(freq_words_of(9) == 25 && freq_words_of(10) == 21, "one frequency word for each good packet");
+
+    // A misordered packet needs two counter increments, and a short packet right behind it a third
+    open_circuit(11, 4, 10, 2, 8'hBB, 7'd11);
+    send(11, 16'd0);
+    for (int q = 2; q <= 8; q += 2) begin
+      send(11, 16'(q));
+      send(11, 16'(q - 1));
+      push_malformed(11, 16'(q + 1), 3);
+    end
+    quiesce();
+    expect_counter(11, RX_ACCEPTED, 9, "swapped pairs behind a re-centre");
+    expect_counter(11, RX_MISORDERED, 4, "swapped pairs behind a re-centre");
+    expect_counter(11, RX_DROPPED, 4, "short packets right behind misordered ones");
   endtask
 
   // ACR
@@ -836,8 +858,11 @@
     int timeslots[6] = '{1, 3, 7, 32, 6, 13};
     int frames[6] = '{40, 15, 9, 2, 7, 4};
     bit [31:0] data;
+    bit [31:0] overflows_before;
     int guard;
     int next_in_line;
+    int drained_off[$];
+    circuit_model cm;
 
     set_ssrc_base(32'h1357_9BC0);
 
@@ -928,7 +953,7 @@
     out_ready_percent = 80;
     wait_cycles(2000);
 
-    // Every circuit overflows behind a stalled fabric, and the even ones are disabled with halves queued
+    // Every circuit overflows behind a stalled fabric, and every third one is disabled with halves queued
     quiesce();
     for (int c = 0; c < CIRCUITS; c++) begin
       if (model.circuit[c].enable) close_circuit(c);
@@ -947,23 +972,40 @@
     ingress_drain = 0;
     // The packet next in line behind the stalled one is of a circuit that is disabled too
     next_in_line = model.out_queue.size() > 0 ? model.out_queue[0].circuit : 0;
-    if (next_in_line % 2 == 1) close_circuit(next_in_line);
-    for (int c = 0; c < CIRCUITS; c += 2) close_circuit(c);
+    if (next_in_line % 3 != 0) close_circuit(next_in_line);
+    for (int c = 0; c < CIRCUITS; c += 3) close_circuit(c);
     out_ready_percent = 100;
+
+    // Disables while the fabric drains, so that the removal of queued halves meets the last beats of leaving packets
+    for (int c = CIRCUITS - 1; c > 0 && drained_off.size() < 8; c--) begin
+      int position;
+      position = -1;
+      foreach (model.out_queue[i]) begin
+        if (position < 0 && model.out_queue[i].circuit == c) position = i;
+      end
+      if (c % 3 != 0 && c != next_in_line && position >= 8) begin
+        close_circuit(c);
+        drained_off.push_back(c);
+      end
+    end
+    check(drained_off.size() == 8, $sformatf("only %0d circuits disabled while the fabric drained",
+                                             drained_off.size()));
     wait_cycles(800);
     check(model.out_queue.size() == 0, "queued halves left after the fabric drained");
 
-    // Each even circuit is enabled again while its own bytes, without frame sync, arrive in every cycle
+    // Each disabled circuit is enabled again while its own bytes, without frame sync, arrive in every cycle
     for (int c = 0; c < 64; c++) ingress_enable[c] = 0;
     ingress_rate = 100;
     ingress_avoid_races = 1;
-    for (int c = 0; c < CIRCUITS; c += 2) begin
-      ingress_unaligned[c] = 1;
-      ingress_enable[c] = 1;
-      wait_cycles(8);
-      open_circuit(c, 5, 8, 2, 8'hFF, 7'(c + 1));
-      wait_cycles(RACE_GUARD + 4);
-      ingress_enable[c] = 0;
+    for (int c = 0; c < CIRCUITS; c++) begin
+      if (!model.circuit[c].enable) begin
+        ingress_unaligned[c] = 1;
+        ingress_enable[c] = 1;
+        wait_cycles(8);
+        open_circuit(c, 5, 8, 2, 8'hFF, 7'(c + 1));
+        wait_cycles(RACE_GUARD + 4);
+        ingress_enable[c] = 0;
+      end
     end
     for (int c = 0; c < CIRCUITS; c++) begin
       ingress_unaligned[c] = 0;
@@ -974,10 +1016,91 @@
     wait_cycles(2 * 1280 + 200);
 
     quiesce();
-    for (int c = 1; c < CIRCUITS; c += 2) begin
-      if (c != next_in_line) check(sequence_gaps(c) == 1, $sformatf("circuit %0d shows %0d sequence gaps after overflow, expected 1", c,
+    for (int c = 1; c < CIRCUITS; c++) begin
+      if (c % 3 != 0 && c != next_in_line && !(c inside {drained_off})) check(sequence_gaps(c) == 1, $sformatf("circuit %0d shows %0d sequence gaps after overflow, expected 1", c,
                                              sequence_gaps(c)));
     end
+
+    // A packet stalled part way out holds its half until its last beat leaves
+    close_circuit(20);
+    open_circuit(20, 4, 10, 2, 8'hFF, 7'd20);
+    cm = model.circuit[20];
+    seen_circuits.delete();
+    seen_sequences.delete();
+    read_value(REG_TX_OVERFLOWS, overflows_before);
+    out_ready_percent = 100;
+    ingress_avoid_races = 0;
+    ingress_rate = 100;
+    ingress_enable[20] = 1;
+    guard = 0;
+    while (!(model.out_current != null && model.out_current.circuit == 20 && model.out_beat == 3) && guard < 400) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    out_ready_percent = 0;
+    guard = 0;
+    while (!(cm.gather_drop && cm.gather_count >= 9 && cm.gather_count % 4 == 1) && guard < 200) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    check(cm.tx_sequence == 2 && cm.gather_drop && model.out_current != null && model.out_current.circuit == 20 &&
+          model.out_beat >= 3, "third packet of circuit 20 is not dropped behind a packet stalled part way out");
+
+    // A frame sync inside a dropped packet restarts it, still without a half, and counts it once
+    ingress_force_fsync[20] = 1;
+    wait_cycles(4);
+    check(cm.gather_drop && cm.gather_count < 5 && cm.tx_sequence == 2,
+          "misplaced frame sync did not restart the dropped packet of circuit 20");
+    guard = 0;
+    while (!(cm.tx_sequence == 3 && cm.gather_drop && cm.gather_count >= 9 && cm.gather_count % 4 == 1) &&
+           guard < 200) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    check(cm.tx_sequence == 3 && cm.gather_drop, "fourth packet of circuit 20 is not dropped");
+
+    // Once the fabric drains, a restart of a dropped packet finds a free half and is sent
+    ingress_avoid_races = 1;
+    out_ready_percent = 100;
+    ingress_force_fsync[20] = 1;
+    guard = 0;
+    while (ingress_force_fsync[20] && guard < 400) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    wait_cycles(2);
+    check(!cm.gather_drop && cm.gather_half >= 0 && cm.gather_sequence == 3 && cm.gather_count < 5,
+          "restart of the dropped fourth packet of circuit 20 found no free half");
+    ingress_drain = 1;
+    while (ingress_busy()) @(posedge vif.clk_core);
+    ingress_drain = 0;
+    wait_cycles(40);
+    read_value(REG_TX_OVERFLOWS, data);
+    check(data - overflows_before == 1, $sformatf("TX_OVERFLOWS rose by %0d for one dropped and restarted packet",
+                                                  data - overflows_before));
+    check(sequence_gaps(20) == 1 && seen_sequences.size() >= 3 && seen_sequences[2] == 3,
+          "circuit 20 did not send sequence numbers 0, 1, 3 around its dropped packet");
+
+    // A dropped packet that a disable cuts short is neither counted nor advanced
+    out_ready_percent = 0;
+    ingress_avoid_races = 0;
+    guard = 0;
+    while (!(cm.gather_drop && cm.gather_count >= 9) && guard < 400) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    ingress_enable[20] = 0;
+    check(cm.gather_drop, "circuit 20 is not dropping a packet before its disable");
+    wait_cycles(4);
+    read_value(REG_TX_OVERFLOWS, overflows_before);
+    close_circuit(20);
+    out_ready_percent = 100;
+    ingress_avoid_races = 1;
+    wait_cycles(60);
+    read_value(REG_TX_OVERFLOWS, data);
+    check(data == overflows_before, "a dropped packet cut short by a disable was counted");
+    read_value(circuit_register(20, OFFSET_TX_SEQUENCE), data);
+    quiesce();
 
     check_registers(circuits, accepted_total);
     for (int c = 0; c < CIRCUITS; c++) begin
