@@ -86,6 +86,9 @@ Exception                                   Reason
 ==========================================  ===========================================================================
 ``set_case_analysis 1 scan_en`` (shift)     Defines the shift mode, in which every scan flop loads SCD and every clock
                                             gate is open.
+``set_case_analysis 0 scan_en`` (func)      Defines the functional mode, in which every scan flop loads D. No
+                                            functional path starts at the enable. Timing it at half the period across
+                                            its 12,800 loads, the width of the die, failed by 9 ns at placement.
 ``set_case_analysis 1`` on ``rst_n`` and    The tester holds both resets released while it shifts. Their shift budget
 ``presetn`` (shift)                         of 20 ns would otherwise exceed the 12.86 ns bound that they keep as
                                             asynchronous inputs.
@@ -100,22 +103,16 @@ registers into ``clk_core``                 two ``clk_core`` edges after it reac
 max delay 12.86 ns and no hold from the     The acknowledge and the read data and error flag that it carries, and the
 core's acknowledge, read data, error and    core-ready level. Two ``pclk`` stages (40 ns) lie between them and any use
 ready registers into ``pclk``               of the values.
-max delay 12.86 ns and no hold from         The scan enable is timed against ``clk_core``, which clocks seven chains and
-``scan_en`` into ``pclk``                   every clock gate. Its loads in the ``pclk`` chain are bounded like a
-                                            crossing, because ``scan_en`` changes only while the tester holds the clocks
-                                            between shift and capture. The SDC sets this pair only once the netlist
-                                            holds scan flops, since the paths do not exist before.
 ==========================================  ===========================================================================
 
 Every bound uses ``-ignore_clock_latency`` and equals the longest bound that the specification allows (12.86 ns).
 Each is paired with a hold false path on exactly the same paths.
 
 The kit's SRAM view limits the transition at addr0, wmask0 and addr1 to 0.04 ns, which no cell on the approved list can
-drive. The flow reads a run-time copy of the view without that limit (``scripts/sram_views.tcl``), and the SDC sets a
-limit of 0.5 ns for the whole design, the macros' own limit on all their other inputs, because OpenSTA accepts no
-limit on an instance pin. The sign-off configuration lists those pins as macro pin exceptions, so they are held to the
-SDC's limit. The same script writes a LEF copy with an antenna gate area of 0.06 um2 on every macro input, since the
-kit's LEF has none and antenna repair would otherwise not see those nets.
+drive. The flow reads a run-time copy of the view without that limit (``scripts/sram_views.tcl``), so those pins fall
+back to the view's own 0.5 ns default and repair holds them there. The SDC sets the standard cells' own 1.5 ns for
+the whole design, because sign-off holds the three pins to the SDC's limit and OpenSTA accepts none on an instance
+pin. A design-wide 0.5 ns would have tightened every net of the 3.4 mm die threefold for the sake of three pins.
 
 Approved cells
 --------------

@@ -89,19 +89,39 @@ module ces_regs #(
   );
 
   // HANDSHAKE STATE
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    EXECUTE,
+    DECODE,
+    GATHER,
+    CHECK,
+    COMMIT,
     COUNTER,
     ACK
   } access_state_t;
 
   access_state_t access_state;
+  logic          access_start;
   logic          access_withdrawn;   // request fell during a counter read
 
+  assign access_start = (access_state == IDLE) && request_seen && core_ready;
+
+  // CAPTURED ACCESS
+  // The held address, write flag and write data reach the core within one period of the request, which needs two more
+  // edges through its ces_sync, so they are stable when taken here. Only these flops see the crossing, and every
+  // later cycle decodes the local copy.
+  logic [9:0]  access_word;
+  logic        access_write;
+  logic [31:0] access_wdata;
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      access_word  <= apb_address[11:2];
+      access_write <= apb_write;
+      access_wdata <= apb_wdata;
+    end
+  end
+
   // ADDRESS DECODE
-  // apb_address and apb_wdata come from the pclk side and are held while the request is high. They are used only in
-  // cycles qualified by request_seen.
   logic       per_circuit;
   logic [4:0] circuit;
   logic [3:0] offset;
@@ -109,11 +129,11 @@ module ces_regs #(
   logic       global_mapped;
   logic       circuit_mapped;
 
-  assign per_circuit   = apb_address[11];
-  assign circuit       = apb_address[10:6];
-  assign offset        = apb_address[5:2];
-  assign global_index  = apb_address[4:2];
-  assign global_mapped = (apb_address[10:5] == 6'd0);
+  assign per_circuit    = access_word[9];
+  assign circuit        = access_word[8:4];
+  assign offset         = access_word[3:0];
+  assign global_index   = access_word[2:0];
+  assign global_mapped  = (access_word[8:3] == 6'd0);
   assign circuit_mapped = (32'(circuit) < CIRCUITS);
 
   logic is_circuit_config;
@@ -135,42 +155,31 @@ module ces_regs #(
   assign mapped = is_circuit_config || is_playout_config || is_circuit_status || is_tx_sequence || is_counter
                || is_global_rw || is_global_ro;
 
-  // PAYLOAD PRODUCT
-  // P of the written TIMESLOTS and FRAMES is formed in the cycle that sees the request, so the checks and the write
-  // in the next cycle start from a register.
+  // WRITTEN SHAPE
   logic [5:0]  written_timeslots;
   logic [6:0]  written_frames;
   logic [12:0] written_product;
-  logic [6:0]  product_payload;
-  logic        product_legal;
+  logic        written_enable;
 
-  assign written_timeslots = {1'b0, apb_wdata[12:8]} + 6'd1;
-  assign written_frames    = {1'b0, apb_wdata[21:16]} + 7'd1;
+  assign written_timeslots = {1'b0, access_wdata[12:8]} + 6'd1;
+  assign written_frames    = {1'b0, access_wdata[21:16]} + 7'd1;
   assign written_product   = 13'(written_timeslots) * 13'(written_frames);
+  assign written_enable    = access_wdata[0];
+
+  // DECODE REGISTERS
+  // The circuit is decoded to one bit per bank and the payload product of the written shape is formed in the
+  // cycle after the capture.
+  logic [CIRCUITS-1:0] circuit_select;
+  logic [6:0]          product_payload;
+  logic                product_legal;
 
   always_ff @(posedge clk) begin
-    if ((access_state == IDLE) && request_seen) begin
+    if (access_state == DECODE) begin
+      for (int c = 0; c < CIRCUITS; c++) begin
+        circuit_select[c] <= per_circuit && (circuit == 5'(c));
+      end
       product_payload <= written_product[6:0];
       product_legal   <= (written_product >= 13'd40) && (written_product <= 13'd64);
-    end
-  end
-
-  // Slot size and ring length of the written payload, zero where it cannot be enabled
-  logic [3:0] product_words;
-  logic [3:0] product_slots;
-
-  always_comb begin
-    product_words = product_payload[6:3] + {3'd0, (product_payload[2:0] != 3'd0)};
-    case (product_words)
-      4'd5:    product_slots = 4'(DEPTH / 5);
-      4'd6:    product_slots = 4'(DEPTH / 6);
-      4'd7:    product_slots = 4'(DEPTH / 7);
-      4'd8:    product_slots = 4'(DEPTH / 8);
-      default: product_slots = 4'd0;
-    endcase
-    if (!product_legal) begin
-      product_words = 4'd0;
-      product_slots = 4'd0;
     end
   end
 
@@ -187,8 +196,6 @@ module ces_regs #(
   logic [15:0] selected_play_sequence;
   logic [15:0] selected_tx_sequence;
   logic        selected_busy;
-  logic [4:0]  selected_timeslots_field;
-  logic [5:0]  selected_frames_field;
 
   always_comb begin
     selected_enable        = 1'b0;
@@ -204,87 +211,26 @@ module ces_regs #(
     selected_tx_sequence   = '0;
     selected_busy          = 1'b0;
     for (int c = 0; c < CIRCUITS; c++) begin
-      if (circuit == 5'(c)) begin
-        selected_enable        = cfg_enable[c];
-        selected_timeslots     = cfg_timeslots[c];
-        selected_frames        = cfg_frames[c];
-        selected_payload_type  = cfg_payload_type[c];
-        selected_idle          = cfg_idle[c];
-        selected_target        = cfg_target[c];
-        selected_slots         = cfg_slots[c];
-        selected_acquired      = acquired[c];
-        selected_playing       = playing[c];
-        selected_play_sequence = play_sequence[c];
-        selected_tx_sequence   = tx_sequence[c];
-        selected_busy          = circuit_busy[c];
-      end
+      selected_enable        |= circuit_select[c] && cfg_enable[c];
+      selected_timeslots     |= {6{circuit_select[c]}} & cfg_timeslots[c];
+      selected_frames        |= {7{circuit_select[c]}} & cfg_frames[c];
+      selected_payload_type  |= {7{circuit_select[c]}} & cfg_payload_type[c];
+      selected_idle          |= {8{circuit_select[c]}} & cfg_idle[c];
+      selected_target        |= {4{circuit_select[c]}} & cfg_target[c];
+      selected_slots         |= {4{circuit_select[c]}} & cfg_slots[c];
+      selected_acquired      |= circuit_select[c] && acquired[c];
+      selected_playing       |= circuit_select[c] && playing[c];
+      selected_play_sequence |= {16{circuit_select[c]}} & play_sequence[c];
+      selected_tx_sequence   |= {16{circuit_select[c]}} & tx_sequence[c];
+      selected_busy          |= circuit_select[c] && circuit_busy[c];
     end
   end
 
-  assign selected_timeslots_field = 5'(selected_timeslots - 6'd1);
-  assign selected_frames_field    = 6'(selected_frames - 7'd1);
-
-  // WRITE CHECKS
-  logic written_enable;
-  logic shape_changed;
-  logic enable_allowed;
-  logic config_allowed;
-  logic playout_allowed;
-
-  assign written_enable = apb_wdata[0];
-  assign shape_changed  = (written_timeslots != selected_timeslots) || (written_frames != selected_frames);
-  assign enable_allowed = product_legal && (selected_target != 4'd0) && (selected_target < product_slots)
-                       && !selected_busy;
-
-  always_comb begin
-    if (selected_enable && written_enable) begin
-      config_allowed = !shape_changed;
-    end else if (written_enable) begin
-      config_allowed = enable_allowed;
-    end else begin
-      config_allowed = 1'b1;
-    end
-  end
-
-  assign playout_allowed = !selected_enable || ((apb_wdata[11:8] != 4'd0) && (apb_wdata[11:8] < selected_slots));
-
-  // ACCESS OUTCOME
-  logic perform;
-  logic access_error;
-  logic config_write;
-  logic playout_write;
-  logic global_write;
-  logic counter_start;
-
-  assign perform = (access_state == EXECUTE) && request_seen;
-
-  always_comb begin
-    if (!mapped) begin
-      access_error = 1'b1;
-    end else if (apb_write) begin
-      if (is_circuit_config) begin
-        access_error = !config_allowed;
-      end else if (is_playout_config) begin
-        access_error = !playout_allowed;
-      end else begin
-        access_error = !is_global_rw;
-      end
-    end else begin
-      access_error = 1'b0;
-    end
-  end
-
-  assign config_write  = perform && apb_write && is_circuit_config && config_allowed;
-  assign playout_write = perform && apb_write && is_playout_config && playout_allowed;
-  assign global_write  = perform && apb_write && is_global_rw;
-  assign counter_start = (access_state == IDLE) && request_seen && core_ready && !apb_write && is_counter;
-
-  // READ DATA
+  // GROUP READ WORD
   logic [31:0] header_errors;
   logic [31:0] tx_overflows;
   logic [31:0] global_rdata;
   logic [31:0] circuit_rdata;
-  logic [31:0] read_data;
 
   always_comb begin
     case (global_index)
@@ -299,10 +245,12 @@ module ces_regs #(
     endcase
   end
 
+  // TIMESLOTS and FRAMES are gathered as stored (1 to 32 and 1 to 64) and turned into their fields only in the check
+  // cycle, which keeps the subtraction out of the selection cycle.
   always_comb begin
     case (offset[1:0])
-      2'd0: circuit_rdata = {1'b0, selected_payload_type, 2'd0, selected_frames_field, 3'd0,
-                             selected_timeslots_field, 7'd0, selected_enable};
+      2'd0: circuit_rdata = {1'b0, selected_payload_type, 1'b0, selected_frames, 2'd0, selected_timeslots, 7'd0,
+                             selected_enable};
       2'd1: circuit_rdata = {20'd0, selected_target, selected_idle};
       2'd2: circuit_rdata = {selected_play_sequence, 8'd0, selected_slots, 1'b0, selected_playing,
                              selected_acquired, selected_enable};
@@ -310,12 +258,137 @@ module ces_regs #(
     endcase
   end
 
-  assign read_data = (apb_write || access_error) ? 32'd0 : (per_circuit ? circuit_rdata : global_rdata);
+  // Slot size and ring length of the written payload, zero where it cannot be enabled
+  logic [3:0] written_words;
+  logic [3:0] written_slots;
+
+  always_comb begin
+    written_words = product_payload[6:3] + {3'd0, (product_payload[2:0] != 3'd0)};
+    case (written_words)
+      4'd5:    written_slots = 4'(DEPTH / 5);
+      4'd6:    written_slots = 4'(DEPTH / 6);
+      4'd7:    written_slots = 4'(DEPTH / 7);
+      4'd8:    written_slots = 4'(DEPTH / 8);
+      default: written_slots = 4'd0;
+    endcase
+    if (!product_legal) begin
+      written_words = 4'd0;
+      written_slots = 4'd0;
+    end
+  end
+
+  // GATHER REGISTERS
+  // The selected circuit's state, the read word and the ring of the written shape are registered in the cycle
+  // after the decode, and the checks use these copies in the next cycle.
+  logic [31:0] read_word;
+  logic        gathered_enable;
+  logic [3:0]  gathered_target;
+  logic [3:0]  gathered_slots;
+  logic        gathered_busy;
+  logic        shape_changed;
+  logic [3:0]  product_words;
+  logic [3:0]  product_slots;
+
+  always_ff @(posedge clk) begin
+    if (access_state == GATHER) begin
+      read_word       <= per_circuit ? circuit_rdata : global_rdata;
+      gathered_enable <= selected_enable;
+      gathered_target <= selected_target;
+      gathered_slots  <= selected_slots;
+      gathered_busy   <= selected_busy;
+      shape_changed   <= (written_timeslots != selected_timeslots) || (written_frames != selected_frames);
+      product_words   <= written_words;
+      product_slots   <= written_slots;
+    end
+  end
+
+  // WRITE CHECKS
+  logic enable_allowed;
+  logic config_allowed;
+  logic playout_allowed;
+
+  assign enable_allowed = product_legal && (gathered_target != 4'd0) && (gathered_target < product_slots)
+                       && !gathered_busy;
+
+  always_comb begin
+    if (gathered_enable && written_enable) begin
+      config_allowed = !shape_changed;
+    end else if (written_enable) begin
+      config_allowed = enable_allowed;
+    end else begin
+      config_allowed = 1'b1;
+    end
+  end
+
+  assign playout_allowed = !gathered_enable
+                        || ((access_wdata[11:8] != 4'd0) && (access_wdata[11:8] < gathered_slots));
+
+  // ACCESS OUTCOME
+  logic access_error;
+
+  always_comb begin
+    if (!mapped) begin
+      access_error = 1'b1;
+    end else if (access_write) begin
+      if (is_circuit_config) begin
+        access_error = !config_allowed;
+      end else if (is_playout_config) begin
+        access_error = !playout_allowed;
+      end else begin
+        access_error = !is_global_rw;
+      end
+    end else begin
+      access_error = 1'b0;
+    end
+  end
+
+  // READ RESULT
+  logic [31:0] read_result;
+
+  always_comb begin
+    read_result = read_word;
+    if (is_circuit_config) begin
+      read_result[13:8]  = {1'b0, 5'(read_word[13:8] - 6'd1)};
+      read_result[22:16] = {1'b0, 6'(read_word[22:16] - 7'd1)};
+    end
+    if (access_write || access_error) begin
+      read_result = 32'd0;
+    end
+  end
+
+  // Read data and error are final at the end of the check cycle, one cycle before the acknowledge.
+  logic write_pending;
+
+  always_ff @(posedge clk) begin
+    if (access_state == CHECK) begin
+      core_rdata    <= read_result;
+      core_error    <= access_error;
+      write_pending <= access_write && !access_error;
+    end else if ((access_state == COUNTER) && counter_read_done) begin
+      core_rdata <= counter_read_data;
+      core_error <= 1'b0;
+    end
+  end
+
+  // A write is performed in the commit cycle only while the request is still up, and the acknowledge rises at the
+  // same edge.
+  logic perform;
+  logic config_write;
+  logic playout_write;
+  logic global_write;
+  logic counter_start;
+
+  assign perform       = (access_state == COMMIT) && request_seen;
+  assign config_write  = perform && write_pending && per_circuit && (offset[1:0] == 2'd0);
+  assign playout_write = perform && write_pending && per_circuit && (offset[1:0] == 2'd1);
+  assign global_write  = perform && write_pending && !per_circuit;
+  assign counter_start = (access_state == DECODE) && !access_write && is_counter;
 
   // HANDSHAKE
-  // A counter read goes to the context at once. Other accesses are performed in the cycle after the request is seen,
-  // when the payload product is ready. A request that falls before it is performed, or during a counter read, is
-  // dropped without an acknowledge, so a reset of the pclk side leaves no stale acknowledge for its next request.
+  // A counter read goes to the context from the decode cycle. Other accesses gather the circuit's state, are
+  // checked, and are performed in the commit cycle. A request that falls before it is performed, or during a
+  // counter read, is dropped without an acknowledge, so a reset of the pclk side leaves no stale acknowledge for its
+  // next request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state         <= IDLE;
@@ -326,14 +399,25 @@ module ces_regs #(
       case (access_state)
         IDLE: begin
           access_withdrawn <= 1'b0;
+          if (access_start) begin
+            access_state <= DECODE;
+          end
+        end
+        DECODE: begin
           if (counter_start) begin
             access_state         <= COUNTER;
             counter_read_request <= 1'b1;
-          end else if (request_seen && core_ready) begin
-            access_state <= EXECUTE;
+          end else begin
+            access_state <= GATHER;
           end
         end
-        EXECUTE: begin
+        GATHER: begin
+          access_state <= CHECK;
+        end
+        CHECK: begin
+          access_state <= COMMIT;
+        end
+        COMMIT: begin
           if (perform) begin
             access_state <= ACK;
             core_ack     <= 1'b1;
@@ -366,16 +450,6 @@ module ces_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (perform) begin
-      core_rdata <= read_data;
-      core_error <= access_error;
-    end else if ((access_state == COUNTER) && counter_read_done) begin
-      core_rdata <= counter_read_data;
-      core_error <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (counter_start) begin
       counter_read_row <= {circuit, offset[2:0] + 3'd2};
     end
@@ -393,16 +467,16 @@ module ces_regs #(
       cfg_adapt          <= 1'b0;
     end else if (global_write) begin
       case (global_index)
-        3'd2: cfg_ssrc_base <= apb_wdata[31:6];
-        3'd3: cfg_freq_nominal <= apb_wdata;
+        3'd2: cfg_ssrc_base <= access_wdata[31:6];
+        3'd3: cfg_freq_nominal <= access_wdata;
         3'd4: begin
-          cfg_kp         <= apb_wdata[4:0];
-          cfg_ki         <= apb_wdata[12:8];
-          cfg_acr_window <= apb_wdata[18:16];
+          cfg_kp         <= access_wdata[4:0];
+          cfg_ki         <= access_wdata[12:8];
+          cfg_acr_window <= access_wdata[18:16];
         end
         default: begin
-          cfg_playout_window <= apb_wdata[3:0];
-          cfg_adapt          <= apb_wdata[4];
+          cfg_playout_window <= access_wdata[3:0];
+          cfg_adapt          <= access_wdata[4];
         end
       endcase
     end
@@ -424,29 +498,23 @@ module ces_regs #(
   end
 
   // ENABLE AND DISABLE PULSES
-  logic       clear_pulse;
-  logic       discard_pulse;
-  logic [4:0] event_circuit;
+  // The circuit select of the access still holds in the cycle of the pulse, because only the next access loads it.
+  logic clear_pulse;
+  logic discard_pulse;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_pulse   <= 1'b0;
       discard_pulse <= 1'b0;
     end else begin
-      clear_pulse   <= config_write && !selected_enable && written_enable;
-      discard_pulse <= config_write && selected_enable && !written_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (config_write) begin
-      event_circuit <= circuit;
+      clear_pulse   <= config_write && !gathered_enable && written_enable;
+      discard_pulse <= config_write && gathered_enable && !written_enable;
     end
   end
 
   for (genvar c = 0; c < CIRCUITS; c++) begin : g_event
-    assign circuit_clear[c]   = clear_pulse && (event_circuit == 5'(c));
-    assign circuit_discard[c] = discard_pulse && (event_circuit == 5'(c));
+    assign circuit_clear[c]   = clear_pulse && circuit_select[c];
+    assign circuit_discard[c] = discard_pulse && circuit_select[c];
   end
 
   // CIRCUIT BANK DATA
@@ -480,9 +548,9 @@ module ces_regs #(
       bus_payload      = product_legal ? product_payload : 7'd0;
       bus_words        = product_words;
       bus_slots        = product_slots;
-      bus_payload_type = apb_wdata[30:24];
-      bus_idle         = apb_wdata[7:0];
-      bus_target       = apb_wdata[11:8];
+      bus_payload_type = access_wdata[30:24];
+      bus_idle         = access_wdata[7:0];
+      bus_target       = access_wdata[11:8];
     end
   end
 
@@ -493,8 +561,8 @@ module ces_regs #(
     logic config_load;
     logic playout_load;
 
-    assign config_load  = !rst_n || (config_write && (circuit == 5'(c)));
-    assign playout_load = !rst_n || (playout_write && (circuit == 5'(c)));
+    assign config_load  = !rst_n || (config_write && circuit_select[c]);
+    assign playout_load = !rst_n || (playout_write && circuit_select[c]);
 
     ces_clock_gate u_config_gate (
       .clk         (clk),

@@ -10,8 +10,7 @@ set_load 0.020 [get_ports {prdata* pready pslverr scan_out*}]
 # The kit's SRAM view limits addr0, wmask0 and addr1 to 0.04 ns, which no cell on the list can drive. The flow reads
 # a copy of the view without that limit, so those pins fall back to the view's own 0.5 ns default and repair holds
 # them there. The design limit is the standard cells' own 1.5 ns, stated here because sign-off holds the three SRAM
-# pins to the SDC's limit and OpenSTA takes none on an instance pin. A design-wide 0.5 ns made placement repair
-# buffer nearly every net on the 3.4 mm die.
+# pins to the SDC's limit and OpenSTA takes none on an instance pin.
 set_max_transition 1.5 [current_design]
 
 # ON-CHIP VARIATION

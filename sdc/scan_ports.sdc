@@ -22,11 +22,3 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 # SCAN ENABLE
 set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-
-# scan_en is timed against clk_core, which clocks seven chains and every clock gate. Its paths into the pclk chain
-# are bounded like a crossing to one clk_core period, without a hold check, because scan_en changes only while the
-# tester holds the clocks between shift and capture. Those paths exist only once the flow has swapped in scan flops.
-if {[llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]]} {
-    set_max_delay 12.86 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
-    set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
-}
