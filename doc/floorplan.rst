@@ -1,0 +1,163 @@
+Floorplan of the CES block
+==========================
+
+The block is one flat level, ``ces_top``, with ten SRAM macros in three rows and every wide bus at the south edge.
+The flow is OpenROAD-flow-scripts with our own hooks under ``flow/scripts``. This note derives the outline, the macro
+rows, the pins, the power grid and the scan chains, and says how the placed design is checked.
+
+Outline
+-------
+
+The core is sized from the synthesized area at 45% utilization, counted as cells, taps and macros over the core, with
+an aspect of 1.6:1 and the long edge south. ``flow/scripts/core_size.tcl`` reads the chip area from the synthesis
+report, takes the macro area from the macro LEFs and writes the die and core into the results folder before the
+floorplan step.
+
+Taps (``tapvpwrvgnd_1``, 0.46 um wide, every 28 um of each row at a distance of 14 um) cover a share t = 0.46 / 28 =
+1.64% of the rows outside the macros. With cell area C and macro area M the core area is therefore
+
+    A = (C + M (1 - t)) / (0.45 - t)
+
+and the width is the square root of 1.6 A, rounded to the 0.46 um site, with the height rounded to the 2.72 um row. On
+a trial netlist the formula gave 57,716 um2 of taps, and the tap step placed 57,780 um2.
+
+=====================================  ==================
+Item                                   Value
+=====================================  ==================
+cell area C (synthesis, real RTL)      525,952 um2
+macro area M (8 x 2 KB, 2 x 1 KB)      2,657,733 um2
+taps, from t                           75,287 um2
+core                                   3,404.46 x 2,127.04 um
+margin to the die (x, y)               20.24, 21.76 um
+die                                    3,444.94 x 2,170.56 um
+=====================================  ==================
+
+The y margin is eight rows, because the floorplan snaps the core to the row grid. The pins sit on the die edge and
+the met5 straps reach it, so the margin holds only the port buffers' approach and the straps' ends.
+
+Macro rows
+----------
+
+Every macro uses both long faces and both short edges, so each row has a logic channel above and below it. The height
+left by the three rows (877 um at the size above) is shared out as 300 : 150 : 200 : 130 between the south band,
+channel 1, channel 2 and the north band, which keeps the proportions of the plan when the core moves with the
+synthesized area.
+
+=========  =============================================  ===========  ==========================================
+Band       Contents                                       Orientation  Reason
+=========  =============================================  ===========  ==========================================
+south      port logic and main pipelines (337 um)
+row 1      packing lo, packing hi, context, ACR state     MX           read ports (dout1) face the south band
+channel 1  write registers of row 1 and row 2 (169 um)
+row 2      jitter low halves, pairs 0 to 2                R0           write ports (din0) face channel 1
+channel 2  jitter read capture and byte select (225 um)
+row 3      jitter high halves, pairs 0 to 2               MX           read ports face channel 2
+north      row 3 write registers, read addresses (146 um)
+=========  =============================================  ===========  ==========================================
+
+Row 1 spreads its four macros with equal gaps, (core width - 2,325.8 um) / 5, which is 216 um here, so the packing
+pair stands over ``ts_in`` and ``psn_out`` and the ACR state near ``freq``. The jitter columns are packed to the east
+with 100 um between them and to the core edge, above ``psn_in`` and ``ts_out``. This leaves about 1,000 um at the
+west of rows 2 and 3 for the APB slave and the configuration registers. Every macro keeps at least 60 um free at its
+east and west edges, where the read addresses reach both faces.
+
+Each macro moves down to the nearest top edge that lies 0.8 um above a multiple of 6.9 um in die coordinates, an
+offset at which the SRAMs' pins route on sky130hd, and x is rounded to the site grid. A macro whose gap to a core edge
+would be under 14 um is moved flush with it, because such a sliver of row gets no tap. The script finds the macros by
+master and instance name (``flow/scripts/macros.tcl``) and fails on a missing, extra or wrong macro.
+
+The rows stop 5 um from each macro (``tapcell -halo_width_x 5 -halo_width_y 5``), and row pieces under 14 um are
+removed. The gaps between macros of a row carry soft placement blockages, so that global placement leaves their
+mouths to routing and only repair buffers land there.
+
+Pins
+----
+
+``flow/pin_order.txt`` holds both edges, one port bit a line, as ``south NAME`` from west to east and ``west NAME``
+from south to north, in the order of the interface note. Within a bus bit 0 comes first along the edge, that is at
+the west end on the south edge and at the south end on the west edge. The south order is the one the fabric neighbor
+takes at hand-off.
+
+=====  ==========  =====  =============================================
+Edge   Layer       Pins   Spacing
+=====  ==========  =====  =============================================
+south  met2        221    even over the core width, about 15.4 um
+west   met3        102    even over the core height, about 20.9 um
+=====  ==========  =====  =============================================
+
+``flow/scripts/pins.tcl`` places them as FIXED pins during the floorplan, on the nearest routing track, and fails
+when a port is missing from the file or the file names a port that does not exist.
+
+Power grid
+----------
+
+=========  ======  ======  ========  ==========================================================
+Layer      Width   Pitch   Offset    Use
+=========  ======  ======  ========  ==========================================================
+met1       0.48    rows              rails under the cells
+met4       1.60    27.14   13.57     vertical straps between the macros, stopped at each halo
+met5       1.60    27.20   13.60     horizontal straps over everything, from die edge to die edge
+=========  ======  ======  ========  ==========================================================
+
+The met5 straps cross every SRAM and drop by via4 onto the met4 verticals of its ``vccd1`` and ``vssd1`` ring. The
+SRAM supplies join VDD and VSS by global connection. The met5 straps are the block's supply pins.
+
+Static IR drop is judged with the grid fed at both ends of every met5 strap, at the west and east die edges.
+``flow/scripts/power_sources.tcl`` writes these points after the grid is built, as a ``[power]`` table for sign-off
+(``power_sources.toml`` in the flow's results folder, 156 points a net at the size above).
+
+Scan
+----
+
+After the floorplan, ``flow/scripts/scan_replace.tcl`` replaces every flop by its scan twin (``dfxtp`` by
+``sdfxtp``, ``dfxbp`` by ``sdfxbp``) and ties SCE to ``scan_en``. The enable flops ``edfxtp`` and ``edfxbp`` are kept
+out of synthesis, since their scan twins have five inputs and are off the list. The twins are new instances under the
+old names, so exceptions read earlier have lost their flops. The floorplan stage therefore hands on the constraints
+written at synthesis, which name the same instances.
+
+After global placement ``flow/scripts/scan_stitch.tcl`` traces each flop's clock to its port and builds eight chains:
+
+- seven on ``clk_core``, in horizontal stripes of equal flop count from south to north (``scan_in[0]`` to ``[6]``),
+- one on ``pclk`` (``scan_in[7]``).
+
+Each chain snakes through its stripe in an even number of passes, with the pass height of a strip tour
+(sqrt(3 x area / flops)), so it starts and ends near the west edge. The flops of ``ces_sync`` and ``ces_reset_sync``
+stay in their clock's chain but never at either end. The chains are listed in ``scan_chains.txt`` in the results
+folder, and each ``scan_out`` is rewired from its RTL tie to the last flop of its chain.
+
+Checks
+------
+
+The flow through placement stops on any of these (``flow/scripts/check_place.tcl``, run in a session of its own on
+the placed database):
+
+- a warning or error while the committed SDC is read again, such as a name that matches nothing,
+- any finding of ``check_setup``, unconstrained endpoints included,
+- a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another,
+- a placement violation of the cells,
+- a supply pin off its net, or a supply net that fails ``check_power_grid``.
+
+``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and scan targets: utilization at synthesis
+(45% within 0.5 points) and after placement (44.5 to 60%), the 1.6:1 outline, the macro rows, their order,
+orientation and 6.9 um grid, the 60 um keep-outs, both pin edges against the pin-order file, the eight chains traced
+through the netlist (one clock each, seven balanced on ``clk_core`` and one on ``pclk``, none ending on a
+synchronizer, every scan flop on a chain with SCE from ``scan_en``), and signal layers met1 to met4 with supply pins
+on met5. With two south pins swapped (``tests/cases/pin_order_swapped.txt``) it fails as it should::
+
+    FAIL south pin 88 is psn_out_last, the order file has psn_out_valid
+
+Commands
+--------
+
+==========================  ===============================================================
+Target                      Does
+==========================  ===============================================================
+``make flow-synth``         cell list, SRAM views, synthesis
+``make flow-floorplan``     core size, floorplan, pins, macros, taps, power grid
+``make flow-place``         placement, scan stitching, and the placed-design checks
+``make flow-check``         the floorplan and scan check
+``make flow-check-bad``     the same check on the swapped pin order, which must fail
+``make flow-picture``       a PNG of the placed design (KLayout)
+==========================  ===============================================================
+
+Runs go under ``build/flow`` with ``FLOW_VARIANT`` (default ``base``) and four threads.

@@ -1,0 +1,48 @@
+FLOW_VARIANT ?= base
+FLOW_CONFIG = $(CURDIR)/flow/config.mk
+FLOW_RESULTS = $(CURDIR)/build/flow/results/sky130hd/ces_top/$(FLOW_VARIANT)
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-picture flow-cts flow-grt flow-clean
+
+build/cells/dont_use.mk: scripts/approved_cells.tcl
+	tclsh scripts/approved_cells.tcl build/cells
+
+build/flow/sram/%.lef: scripts/sram_views.tcl
+	tclsh scripts/sram_views.tcl build/flow/sram
+
+flow-synth: build/cells/dont_use.mk build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	$(ORFS) synth
+
+flow-floorplan: flow-synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size
+	if [ $(FLOW_RESULTS)/core_area.mk -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
+	$(ORFS) floorplan
+
+# The placed design is checked in a session of its own, so that its SDC is read afresh.
+flow-place: flow-floorplan
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
+
+flow-check: flow-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_10_check_floorplan
+
+# The check must fail on a pin-order file with two south pins swapped.
+flow-check-bad: flow-place
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_10_check_floorplan_bad \
+	    PIN_ORDER_FILE=$(CURDIR)/tests/cases/pin_order_swapped.txt
+
+flow-picture: flow-place
+	$(ORFS) 3_place.odb.def
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(FLOW_RESULTS)/3_place.odb.def \
+	    -rd lefs="$$($(ORFS) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
+	    -rd layers=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd picture=$(CURDIR)/build/flow/ces_top_$(FLOW_VARIANT).png
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-grt: flow-cts
+	$(ORFS) grt
+
+flow-clean:
+	rm -rf build/flow/*/sky130hd/ces_top/$(FLOW_VARIANT)

@@ -1,0 +1,86 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# DESIGN
+export DESIGN_NAME = ces_top
+export DESIGN_NICKNAME = ces_top
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/ces_pkg.sv \
+    $(filter-out %/ces_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/sdc/func.sdc
+export CES_SDC_DIR = $(PROJECT_DIR)/sdc
+
+# MACROS
+# Run-time views of the SRAMs, without the 0.04 ns pin limit and with antenna
+# gate area on the inputs.
+SRAM_VIEWS ?= $(PROJECT_DIR)/build/flow/sram
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+
+# CORNERS
+# Synthesis maps against the slow corner, so the platform's typical list is
+# overridden here.
+STDCELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+override export LIB_FILES := $(SLOW_LIB_FILES)
+
+# CELL LIST
+-include $(PROJECT_DIR)/build/cells/dont_use.mk
+# The enable flops have no scan twin on the list (sedfxtp has five inputs).
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# RUN
+export NUM_CORES ?= 4
+export OR_SEED = 1
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12860
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from the synthesized area (flow/scripts/core_size.tcl).
+-include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/core_area.mk
+export PIN_ORDER_FILE ?= $(PROJECT_DIR)/flow/pin_order.txt
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/power_sources.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE := $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
