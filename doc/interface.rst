@@ -110,8 +110,9 @@ gathered so far are discarded and the byte becomes payload byte 0. When P bytes 
 Each circuit has two packing halves of 64 bytes. A packet is gathered in a free half, and is queued when complete. A
 queued half is free again once its last payload beat has left on ``psn_out``. If no half is free when a packet's first
 byte arrives, the whole packet (its P bytes) is dropped. At its last byte TX_OVERFLOWS counts one, and the sequence
-number and timestamp advance as if it had been sent, so the far end sees a gap. A dropped packet that a misplaced
-``ts_in_fsync`` restarts, or that a disable cuts short, is neither counted nor advanced.
+number and timestamp advance as if it had been sent, so the far end sees a gap. A dropped packet that a disable cuts
+short is neither counted nor advanced. A restarted packet keeps its half. A dropped packet that a misplaced
+``ts_in_fsync`` restarts ends there uncounted, and the restart byte looks for a free half like any other first byte.
 
 Each packet carries the circuit's sequence number and RTP timestamp. Both are set when the circuit is enabled (the
 sequence number to 0, the timestamp to the value of the block's cycle counter in that cycle), and advance after every

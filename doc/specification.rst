@@ -107,7 +107,8 @@ The playout reads word j of a slot no earlier than 8j requests after its turn be
 it lands. The trailing words of a malformed packet land in its emptied slot, before any later packet can be marked
 for that slot. A re-centre and a playout update of the same circuit in the same cycle are resolved in favour of the
 re-centre, and the playout's request pipeline forwards the re-centre to a request already in flight, so the old
-playing slot and sequence number are never written back over it. A packet in flight when its circuit is disabled and
+playing slot and sequence number are never written back over it. An enable's clear of the circuit in that cycle wins
+over both. A packet in flight when its circuit is disabled and
 enabled again is dropped. A packet whose slot the playout takes while it arrives counts as late. Its ACR
 update still stands when the turn begins at the very edge of its last beat, because the ACR learns the end in the
 following cycle. That packet's arrival time is genuine, so its one effect is a window minimum from a packet that was
@@ -164,7 +165,7 @@ timestamp registers, loaded when the half starts to fill, so the header of a que
 goes on. The sequence number and timestamp advance at a packet's last byte, for sent and dropped packets alike. The
 packetizer sends two header beats from flops and the payload from port 1 at one beat per cycle, with a skid buffer
 of three beats besides the output register (four beats are in flight between the registered read address and the
-output), and hands the half back after its last payload word is read.
+output), and hands the half back when its last beat has left on ``psn_out``.
 
 Configuration
 -------------

@@ -286,8 +286,9 @@ module ces_playout #(
     stage_mark_slot <= mark_slot;
     stage_base <= 11'(request_index) * 11'(DEPTH);
     stage_row <= landing_row;
-    stage_recentre <= request_recentre;
-    if (request_recentre) begin
+    // An enable's clear in the same cycle wins over a re-centre, so a cleared circuit never starts to play.
+    stage_recentre <= request_recentre && !request_reset;
+    if (request_recentre && !request_reset) begin
       stage_sequence <= recentre_sequence;
       stage_slot <= recentre_slot;
       stage_word <= recentre_word;

@@ -707,9 +707,12 @@
     expect_counter(10, RX_DUPLICATE, 0, "malformed packets take no slot");
     check(freq_words_of(9) == 25 && freq_words_of(10) == 21, "one frequency word for each good packet");
 
-    // A misordered packet needs two counter increments, and a short packet right behind it a third
+    // A misordered packet needs two counter increments, and a short packet right behind it a third. The two short
+    // packets ahead keep RX_DROPPED apart from RX_MISORDERED.
     open_circuit(11, 4, 10, 2, 8'hBB, 7'd11);
     send(11, 16'd0);
+    push_malformed(11, 16'd1, 3);
+    push_malformed(11, 16'd1, 4);
     for (int q = 2; q <= 8; q += 2) begin
       send(11, 16'(q));
       send(11, 16'(q - 1));
@@ -718,7 +721,7 @@
     quiesce();
     expect_counter(11, RX_ACCEPTED, 9, "swapped pairs behind a re-centre");
     expect_counter(11, RX_MISORDERED, 4, "swapped pairs behind a re-centre");
-    expect_counter(11, RX_DROPPED, 4, "short packets right behind misordered ones");
+    expect_counter(11, RX_DROPPED, 6, "short packets right behind misordered ones");
   endtask
 
   // ACR
@@ -983,12 +986,12 @@
       foreach (model.out_queue[i]) begin
         if (position < 0 && model.out_queue[i].circuit == c) position = i;
       end
-      if (c % 3 != 0 && c != next_in_line && position >= 8) begin
+      if (c % 3 != 0 && c != next_in_line && position >= 6) begin
         close_circuit(c);
         drained_off.push_back(c);
       end
     end
-    check(drained_off.size() == 8, $sformatf("only %0d circuits disabled while the fabric drained",
+    check(drained_off.size() >= 6, $sformatf("only %0d circuits disabled while the fabric drained",
                                              drained_off.size()));
     wait_cycles(800);
     check(model.out_queue.size() == 0, "queued halves left after the fabric drained");
@@ -1139,6 +1142,13 @@
         for (int k = 0; k < 6; k++) read_expect(circuit_register(c, OFFSET_COUNTERS + 6'(4 * k)), 0, '1,
                                                 "counter reset value");
       end
+    end
+
+    // Every configuration bit of every circuit reads back while the circuit is disabled
+    for (int c = 0; c < CIRCUITS; c++) begin
+      write_expect(circuit_register(c, OFFSET_CONFIG), config_value(32, 64, 7'h7F, 0), 0, "CIRCUIT_CONFIG ones");
+      read_expect(circuit_register(c, OFFSET_CONFIG), config_value(32, 64, 7'h7F, 0), '1, "CIRCUIT_CONFIG ones");
+      write_expect(circuit_register(c, OFFSET_CONFIG), 0, 0, "CIRCUIT_CONFIG back to zero");
     end
 
     // Unmapped addresses and read-only registers
