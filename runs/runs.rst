@@ -1,0 +1,24 @@
+Runs
+====
+
+One row a flow run of ``ces_top``. Setup figures are at the slow corner (ss, 100C, 1.60 V) with 5% derates and
+0.4 ns uncertainty, placement parasitics and ideal clocks, read by ``scripts/report_place_timing.tcl`` from the run's
+``3_place.odb``. No run has reached the clock tree yet, so hold, overflow and DRC are not measured. Area is the design
+area of the placed database (cells, taps and macros) with its utilization of the core.
+
+==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
+Run             RTL       Stage reached       WNS (ns)  TNS (ns)   Violators   Hold  Overflow  DRC  Area (um2, util)
+==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
+place-1         24526ad   global placement    stopped after 40 min in repair of the scan enable (record 01)
+trial-c24       24526ad   synthesis           59,904 cells at CIRCUITS = 24 (record 02)
+trial-speed     24526ad   synthesis           54,306 cells with the ABC speed script (record 02)
+place-2         24526ad   detailed placement  -9.41     -4,920.8   4,432       --    --        --   3,564,810 (49%)
+place-3         e72d4e2   detailed placement  -9.53     -6,092.2   3,968       --    --        --   3,398,383 (47%)
+place-4         e72d4e2   detailed placement  -0.66     -27.4      139         --    --        --   3,373,775 (47%)
+==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
+
+Records:
+
+- ``01_scan_enable_stall.rst``: placement stalls on a 12,800-pin scan enable.
+- ``02_trial_synthesis.rst``: cell count against the planned 38,000, and the choice of CIRCUITS.
+- ``03_first_placed_timing.rst``: the first placed timing and the fixes that took it from -9.4 to -0.66 ns.
