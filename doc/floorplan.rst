@@ -110,10 +110,10 @@ Scan
 ----
 
 After the floorplan, ``flow/scripts/scan_replace.tcl`` replaces every flop by its scan twin (``dfxtp`` by
-``sdfxtp``, ``dfxbp`` by ``sdfxbp``) and ties SCE to ``scan_en``. The enable flops ``edfxtp`` and ``edfxbp`` are kept
+``sdfxtp``, ``dfxbp`` by ``sdfxbp``), with SCD and SCE left open until stitching. The enable flops ``edfxtp`` and ``edfxbp`` are kept
 out of synthesis, since their scan twins have five inputs and are off the list. The twins are new instances under the
-old names, so exceptions read earlier have lost their flops. The floorplan stage therefore hands on the constraints
-written at synthesis, which name the same instances.
+old names, so exceptions read earlier have lost their flops. The floorplan stage therefore hands on the SDC source
+itself, which placement reads afresh on the scan netlist.
 
 After global placement ``flow/scripts/scan_stitch.tcl`` traces each flop's clock to its port and builds eight chains:
 
@@ -124,6 +124,10 @@ Each chain snakes through its stripe in an even number of passes, with the pass 
 (sqrt(3 x area / flops)), so it starts and ends near the west edge. The flops of ``ces_sync`` and ``ces_reset_sync``
 stay in their clock's chain but never at either end. The chains are listed in ``scan_chains.txt`` in the results
 folder, and each ``scan_out`` is rewired from its RTL tie to the last flop of its chain.
+
+SCE is driven by a tree built in the same step: runs of 32 flops along a chain share a ``buf_4``, and 16 leaves share
+a ``buf_8`` on ``scan_en`` (402 leaves at full size). With SCE on ``scan_en`` before placement, repair in
+timing-driven placement spent over 40 minutes on that single net of 12,800 pins.
 
 Checks
 ------

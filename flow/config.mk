@@ -70,7 +70,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl

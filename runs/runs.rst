@@ -15,6 +15,8 @@ trial-speed     24526ad   synthesis           54,306 cells with the ABC speed sc
 place-2         24526ad   detailed placement  -9.41     -4,920.8   4,432       --    --        --   3,564,810 (49%)
 place-3         e72d4e2   detailed placement  -9.53     -6,092.2   3,968       --    --        --   3,398,383 (47%)
 place-4         e72d4e2   detailed placement  -0.66     -27.4      139         --    --        --   3,373,775 (47%)
+place-5         07b0b60   detailed placement  -0.15     -1.1       16          --    --        --   3,372,350 (47%)
+place-5r        07b0b60   placement repair    -0.001    -0.001     1           --    --        --   3,372,350 (47%)
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -22,3 +24,4 @@ Records:
 - ``01_scan_enable_stall.rst``: placement stalls on a 12,800-pin scan enable.
 - ``02_trial_synthesis.rst``: cell count against the planned 38,000, and the choice of CIRCUITS.
 - ``03_first_placed_timing.rst``: the first placed timing and the fixes that took it from -9.4 to -0.66 ns.
+- ``04_placement_repair.rst``: the APB capture and one round of setup repair at placement.

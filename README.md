@@ -12,7 +12,7 @@ at 77.76 MHz, with ten SRAM macros.
 The block is **not signed off**. The RTL, the testbench, the constraints and the flow through detailed placement
 are in place; the clock tree, routing, GDS and the full `signoff` run are not done yet, so every layout and timing
 check of `signoff` stands open in `signoff/pending`. RTL freeze has not been declared. Figures below come from commit
-FIGURE_COMMIT and name their run (see `runs/runs.rst`); the picture is the placed database of run place-5.
+FIGURE_COMMIT and name their run (see `runs/runs.rst`); the picture is the placed database of run place-5r.
 
 What is closed:
 
@@ -30,8 +30,9 @@ What is closed:
 
 What is open:
 
-- Placed setup slack at the slow corner is -PLACE_WNS ns against the aim of -0.64 ns, on the classifier's mark into the
-  playout's slot states (`runs/03_first_placed_timing.rst`). No timing repair has run yet.
+- Placed setup slack at the slow corner is -0.001 ns (aim: no worse than -0.64 ns), after one round of setup repair
+  at placement, with ideal clocks. What limits it is the classifier's mark into the playout's slot-state flops
+  (`runs/04_placement_repair.rst`).
 - Clock tree, routing, antennas, fill, GDS, DRC, LVS, power and IR drop; the hand-off views (LEF, Liberty, SPEF).
 - The planned size: the design synthesizes to 69,649 cells against the plan's 38,000, so the specification
   corrects it (record 02). CIRCUITS stays at 32.
@@ -46,17 +47,17 @@ What is open:
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Circuits | 32 planned, 24 to 40 accepted | 32 (legal range 24 to 32, 33 refused at elaboration) | `make check-size` |
-| Cells | about 38,000 | 69,649 at synthesis, planned size corrected | place-5 |
-| Approved cell list | every instance on it | synthesized and placed netlists on the list; final netlist not built | place-5 |
-| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | placed WNS -PLACE_WNS ns, TNS -PLACE_TNS ns, ideal clocks | place-5 |
-| Placed slack aim | no worse than -0.64 ns | -PLACE_WNS ns | place-5 |
-| pclk | 50 MHz | no failing pclk path at placement | place-5 |
+| Cells | about 38,000 | 69,649 at synthesis, planned size corrected | place-5r |
+| Approved cell list | every instance on it | synthesized and placed netlists on the list; final netlist not built | place-5r |
+| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | placed WNS -0.001 ns, TNS -0.001 ns, ideal clocks | place-5r |
+| Placed slack aim | no worse than -0.64 ns | -0.001 ns | place-5r |
+| pclk | 50 MHz | no failing pclk path at placement | place-5r |
 | Hold (ss and ff) | no violation | not measured (no clock tree) | none |
 | Egress throughput | 100% of beats accepted | 100 | bench workload |
 | ACR updates | 100% of accepted packets | 100 | bench workload |
 | ACR update bound | 8 cycles from the header | last write at edge 8, RTL assertion | bench |
-| Outline | about 1.6:1, 45% start | 3,405.8 x 2,129.8 um core, 1.60:1, 45.0% at synthesis, PLACE_UTIL% placed | place-5 |
-| Signal layers | met1 to met4 | MAX_ROUTING_LAYER met4, checked by the floorplan check | place-5 |
+| Outline | about 1.6:1, 45% start | 3,405.8 x 2,129.8 um core, 1.60:1, 45.0% at synthesis, 46.6% placed | place-5r |
+| Signal layers | met1 to met4 | MAX_ROUTING_LAYER met4, checked by the floorplan check | place-5r |
 | Static IR drop | 3% per rail | not measured | none |
 | Sign-off | SIGNOFF PASS | not run whole; `--only lock,design,bench` PARTIAL with all passing | bench |
 
@@ -66,7 +67,7 @@ What is open:
 | Command | What it does |
 | --- | --- |
 | `make test` | the project's own quick checks: size check, cell-list check and its bad case, four-state reset check and its bad case, testbench |
-| `make ci` | the test command, which `.ci/run` calls: `make test`, then `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command, which `.ci/run` calls: `make test`, then `signoff run --only lock,design,bench,mutants`, the flow through detailed placement with its checks, and `signoff run --early` on the placed database |
 | `make model` | the two Murphi protocol models (installs rumur; outside CI) |
 | `make flow-place` | synthesis, floorplan, macro and pin placement, power grid, scan, global and detailed placement |
 | `make signoff` | rebuilds the design and runs the full `signoff` command |
