@@ -11,8 +11,8 @@ at 77.76 MHz, with ten SRAM macros.
 
 The block is **not signed off**. The RTL, the testbench, the constraints and the flow through detailed placement
 are in place; the clock tree, routing, GDS and the full `signoff` run are not done yet, so every layout and timing
-check of `signoff` stands open in `signoff/pending`. RTL freeze has not been declared. Figures below come from commit
-FIGURE_COMMIT and name their run (see `runs/runs.rst`); the picture is the placed database of run place-5r.
+check of `signoff` stands open in `signoff/pending`. RTL freeze has not been declared. Figures below come from the RTL of commit
+07b0b60 with the flow of commit 785074e, and name their run (see `runs/runs.rst`); the picture is the placed database of run place-5r.
 
 What is closed:
 
@@ -21,8 +21,8 @@ What is closed:
 - Two Murphi models of the ordering and replay rules, both passing as the specification stands (`make model`,
   `doc/protocol_models.rst`). Each of their counterexamples changed the specification.
 - The full RTL at 32 circuits, a reference model and an 11-run self-checking testbench that passes on the RTL:
-  `signoff run --only lock,design,bench` passes, mutants catch 28 of 30 and 18 of 20 in control logic, coverage
-  98.7% of lines and 97.5% of branches.
+  `signoff run --only lock,design,bench,mutants` passes (mutants: 28 of 30, and 18 of 20 in control logic). Coverage
+  was 98.7% of lines and 97.5% of branches in a run one commit earlier; CI does not run it before RTL freeze.
 - The approved cell list built from the installed kit and its check (seen failing on a41o and dfrtp), the
   four-state reset check in Icarus, and the scan flush through all eight chains of the placed netlist.
 - Constraints by mode and interface, the floorplan, macro rows, pin order, power grid, scan stitching and placement,
@@ -41,6 +41,18 @@ What is open:
 - `make signoff` runs the flow through placement and then the full command, which then fails on every check that
   needs a routed layout, as listed in `signoff/pending`.
 
+
+Known weaknesses, found by tests, models or reasoning and left as they are:
+
+- Four mutant survivors are unreachable by legal inputs (an APB state that a legal master never holds, a last beat in
+  the classification cycle, a byte in an enable's clear cycle, and a re-centre meeting an enable's clear).
+- A packet whose slot the playout takes exactly at the edge of its last beat counts as late but still updates the
+  ACR (Specification, Egress pipeline).
+- Icarus cannot read a variable index on an outer packed dimension, which four RTL files use, so the four-state check
+  simulates Yosys's elaboration of those modules and says so on every run.
+- The 6-cycle presetn minimum holds at the specified 50 MHz pclk; at much faster pclk the first access after an APB
+  reset can fail.
+- The plan's unit budgets were low: the segmenter, playout and packetizer are about twice theirs.
 
 ## Targets and results
 
