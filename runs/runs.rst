@@ -3,7 +3,7 @@ Runs
 
 One row a flow run of ``ces_top``. Setup figures are at the slow corner (ss, 100C, 1.60 V) with 5% derates and
 0.4 ns uncertainty, placement parasitics and ideal clocks, read by ``scripts/report_place_timing.tcl`` from the run's
-``3_place.odb``. No run has reached the clock tree yet, so hold, overflow and DRC are not measured. Area is the design
+``3_place.odb``. No run has finished the clock tree yet, so hold, overflow and DRC are not measured. Area is the design
 area of the placed database (cells, taps and macros) with its utilization of the core.
 
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
@@ -17,6 +17,7 @@ place-3         e72d4e2   detailed placement  -9.53     -6,092.2   3,968       -
 place-4         e72d4e2   detailed placement  -0.66     -27.4      139         --    --        --   3,373,775 (47%)
 place-5         07b0b60   detailed placement  -0.15     -1.1       16          --    --        --   3,372,350 (47%)
 place-5r        07b0b60   placement repair    -0.001    -0.001     1           --    --        --   3,372,350 (47%)
+cts-1           07b0b60   clock tree repair   stopped with -1.31 ns on 1,005 endpoints, clock-gate enables (record 05)
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -25,3 +26,4 @@ Records:
 - ``02_trial_synthesis.rst``: cell count against the planned 38,000, and the choice of CIRCUITS.
 - ``03_first_placed_timing.rst``: the first placed timing and the fixes that took it from -9.4 to -0.66 ns.
 - ``04_placement_repair.rst``: the APB capture and one round of setup repair at placement.
+- ``05_first_clock_tree.rst``: the first clock tree, stopped in repair on the clock-gate enables.
