@@ -42,6 +42,10 @@ ci: test
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
+# The whole flow to GDS, then the command and the own checks of the final layout. Both run to the end.
 signoff:
-	$(MAKE) flow-place
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) flow-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status

@@ -1,4 +1,5 @@
-.PHONY: xcheck xcheck-netlist xcheck-fault scan-flush scan-flush-fault
+.PHONY: xcheck xcheck-netlist xcheck-fault scan-flush scan-flush-fault final-checks final-cells clock-arrivals \
+	clock-arrivals-fault utilization utilization-fault
 
 # FOUR-STATE RESET CHECK
 XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
@@ -23,3 +24,47 @@ scan-flush:
 # A copy with one scan link left open must fail.
 scan-flush-fault:
 	python3 scripts/scan_flush.py $(SCAN_DESIGN) --plant-break --work build/scan_check/broken_link
+
+# FINAL LAYOUT
+# Own checks of the routed design, for what the sign-off command does not measure. Each runs to the end, and the
+# target fails if any of them failed.
+FINAL_DATABASE = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+ARRIVAL_RUNS = slow-func fast-func slow-shift fast-shift
+
+final-checks:
+	status=0; \
+	$(MAKE) final-cells || status=1; \
+	$(MAKE) scan-flush SCAN_DESIGN=$(FINAL_DATABASE) || status=1; \
+	$(MAKE) clock-arrivals || status=1; \
+	$(MAKE) utilization || status=1; \
+	exit $$status
+
+# Taps, fill, tree and repair cells are in the database, not in the written netlist.
+final-cells: cells
+	tclsh scripts/check_cells.tcl $(FINAL_DATABASE)
+
+clock-arrivals:
+	mkdir -p build/clock_arrivals
+	status=0; \
+	for run in $(ARRIVAL_RUNS); do \
+	  CORNER=$${run%-*} MODE=$${run#*-} DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) \
+	    openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl >build/clock_arrivals/$$run.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" build/clock_arrivals/$$run.log || { echo "FAIL: $$run gave no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# One SRAM clock pin behind four extra buffers must fail.
+clock-arrivals-fault:
+	mkdir -p build/clock_arrivals
+	! FAULT=1 CORNER=slow MODE=func DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) \
+	    openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl >build/clock_arrivals/fault.log 2>&1
+	grep -q "^FAIL: .* arrives at" build/clock_arrivals/fault.log
+
+# Starting utilization is read where the floorplan is complete, with scan flops and taps in.
+utilization:
+	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
+
+# The placed database, with placement buffers in, must fail.
+utilization-fault:
+	! DATABASE=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/utilization.tcl

@@ -3,7 +3,8 @@ FLOW_CONFIG = $(CURDIR)/flow/config.mk
 FLOW_RESULTS = $(CURDIR)/build/flow/results/sky130hd/ces_top/$(FLOW_VARIANT)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-picture flow-cts flow-grt flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-picture flow-cts flow-grt flow-route flow-final \
+	flow-routed-picture flow-clean
 
 build/cells/dont_use.mk: scripts/approved_cells.tcl
 	tclsh scripts/approved_cells.tcl build/cells
@@ -43,6 +44,17 @@ flow-cts: flow-place
 
 flow-grt: flow-cts
 	$(ORFS) grt
+
+flow-route: flow-grt
+	$(ORFS) route
+
+flow-final: flow-route
+	$(ORFS) finish
+
+flow-routed-picture:
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(FLOW_RESULTS)/6_final.def \
+	    -rd lefs="$$($(ORFS) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
+	    -rd layers=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd picture=$(CURDIR)/build/flow/ces_top_$(FLOW_VARIANT)_routed.png
 
 flow-clean:
 	rm -rf build/flow/*/sky130hd/ces_top/$(FLOW_VARIANT)

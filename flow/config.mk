@@ -41,6 +41,7 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # RUN
 export NUM_CORES ?= 4
 export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -73,14 +74,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE := $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4

@@ -1,10 +1,13 @@
 include = "signoff/ces_top.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/ces_top/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ces_top/base/6_final.odb"
-gds = "build/flow/results/sky130hd/ces_top/base/6_final.gds"
+synth = "build/flow/results/sky130hd/ces_top/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/ces_top/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/ces_top/$variant/6_final.gds"
 
 # MODES
 [[mode]]
