@@ -18,18 +18,20 @@ Taps (``tapvpwrvgnd_1``, 0.46 um wide, every 28 um of each row at a distance of 
 
     A = (C + M (1 - t)) / (0.45 - t)
 
-and the width is the square root of 1.6 A, rounded to the 0.46 um site, with the height rounded to the 2.72 um row. On
-a trial netlist the formula gave 57,716 um2 of taps, and the tap step placed 57,780 um2.
+and the width is the square root of 1.6 A, rounded to the 0.46 um site, with the height rounded to the 2.72 um row.
+C includes the growth of every flop to its scan twin (``sdfxtp_1`` is 6.26 um2 larger than ``dfxtp_1``), because the
+floorplan swaps them before placement. Without it, the first routed pass started at 46.0% instead of 45%.
 
 =====================================  ==================
 Item                                   Value
 =====================================  ==================
-cell area C (synthesis, real RTL)      525,952 um2
+cell area C (synthesis, RTL 07b0b60)   528,047 um2
+scan twins (13,032 flops)              81,528 um2
 macro area M (8 x 2 KB, 2 x 1 KB)      2,657,733 um2
-taps, from t                           75,287 um2
-core                                   3,404.46 x 2,127.04 um
+taps, from t                           78,558 um2
+core                                   3,449.08 x 2,156.96 um
 margin to the die (x, y)               20.24, 21.76 um
-die                                    3,444.94 x 2,170.56 um
+die                                    3,489.56 x 2,200.48 um
 =====================================  ==================
 
 The y margin is eight rows, because the floorplan snaps the core to the row grid. The pins sit on the die edge and
@@ -39,21 +41,25 @@ Macro rows
 ----------
 
 Every macro uses both long faces and both short edges, so each row has a logic channel above and below it. The height
-left by the three rows (877 um at the size above) is shared out as 300 : 150 : 200 : 130 between the south band,
-channel 1, channel 2 and the north band, which keeps the proportions of the plan when the core moves with the
-synthesized area.
+left by the three rows (907 um at the size above) is shared out as 300 : 260 : 200 : 60 between the south band,
+channel 1, channel 2 and the north band, which keeps the proportions when the core moves with the synthesized area.
+Channel 1 holds the write registers of two rows, so it is the widest channel. The north band holds no logic and only
+carries the wires to row 3's write ports.
 
 =========  =============================================  ===========  ==========================================
 Band       Contents                                       Orientation  Reason
 =========  =============================================  ===========  ==========================================
-south      port logic and main pipelines (337 um)
+south      port logic and main pipelines (328 um)
 row 1      packing lo, packing hi, context, ACR state     MX           read ports (dout1) face the south band
-channel 1  write registers of row 1 and row 2 (169 um)
+channel 1  write registers of row 1 and row 2 (287 um)
 row 2      jitter low halves, pairs 0 to 2                R0           write ports (din0) face channel 1
 channel 2  jitter read capture and byte select (225 um)
 row 3      jitter high halves, pairs 0 to 2               MX           read ports face channel 2
-north      row 3 write registers, read addresses (146 um)
+north      wires to row 3's write ports (66 um)
 =========  =============================================  ===========  ==========================================
+
+The first routed pass used 300 : 150 : 200 : 130. Global placement then packed channel 1 (169 um) to 40 to 55% cell
+density while the north band stayed empty, and global routing did not converge (``runs/07_first_global_route.rst``).
 
 Row 1 spreads its four macros with equal gaps, (core width - 2,325.8 um) / 5, which is 216 um here, so the packing
 pair stands over ``ts_in`` and ``psn_out`` and the ACR state near ``freq``. The jitter columns are packed to the east

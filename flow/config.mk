@@ -66,7 +66,7 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

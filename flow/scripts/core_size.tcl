@@ -35,6 +35,34 @@ if {$macro_count != 10} {
 }
 set cell_area [expr {$chip_area - $macro_area}]
 
+# SCAN FLOPS
+# The floorplan swaps every flop for its scan twin, so the core is sized for the twins' area.
+set liberty ""
+foreach lib $::env(LIB_FILES) {
+  set channel [open $lib]
+  append liberty [read $channel]
+  close $channel
+}
+proc cell_area {liberty cell} {
+  set start [string first "cell (\"$cell\")" $liberty]
+  if {$start < 0 || ![regexp -start $start {area : ([0-9.]+)} $liberty -> area]} {
+    error "no area for $cell in LIB_FILES"
+  }
+  return $area
+}
+set scan_growth 0.0
+foreach {flop twin} {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
+  sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
+} {
+  if {![regexp "\n\\s*(\\d+)\\s+\\S+\\s+$flop\n" $hierarchy -> count]} continue
+  set scan_growth [expr {$scan_growth + $count * ([cell_area $liberty $twin] - [cell_area $liberty $flop])}]
+}
+set cell_area [expr {$cell_area + $scan_growth}]
+
 # Taps fill a fixed share of the rows outside the macros, so the core is
 # (cells + macros (1 - t)) / (utilization - t).
 set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_fraction)) / ($utilization - $tap_fraction)}]
@@ -46,6 +74,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set result [format "export DIE_AREA = 0 0 %.2f %.2f\nexport CORE_AREA = %.2f %.2f %.2f %.2f\n" \
   $die_width $die_height $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
+puts [format "scan twins add %.0f um2" $scan_growth]
 puts [format "cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um" $cell_area $macro_area \
   [expr {$tap_fraction * ($core_width * $core_height - $macro_area)}] $core_width $core_height]
 
