@@ -35,9 +35,10 @@ ARRIVAL_RUNS = slow-func fast-func slow-shift fast-shift
 final-checks:
 	status=0; \
 	$(MAKE) final-cells || status=1; \
-	$(MAKE) scan-flush SCAN_DESIGN=$(FINAL_DATABASE) || status=1; \
-	$(MAKE) clock-arrivals || status=1; \
-	$(MAKE) utilization || status=1; \
+	$(MAKE) scan-flush scan-flush-fault SCAN_DESIGN=$(FINAL_DATABASE) || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_DATABASE) || status=1; \
+	$(MAKE) clock-arrivals clock-arrivals-fault || status=1; \
+	$(MAKE) utilization utilization-fault || status=1; \
 	exit $$status
 
 # Taps, fill, tree and repair cells are in the database, not in the written netlist.
@@ -65,6 +66,6 @@ clock-arrivals-fault:
 utilization:
 	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 
-# The placed database, with placement buffers in, must fail.
+# Twenty buffers in two short rows, at 68%, must fail.
 utilization-fault:
-	! DATABASE=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
+	! DATABASE=tests/cases/utilization_high.def openroad -no_init -no_splash -exit scripts/utilization.tcl

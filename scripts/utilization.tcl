@@ -1,9 +1,17 @@
-# openroad -no_init -exit scripts/utilization.tcl, with DATABASE naming a floorplan database (taps placed)
+# openroad -no_init -exit scripts/utilization.tcl, with DATABASE naming a floorplan database (taps placed), or a DEF
+# of sky130hd cells
 # Starting utilization counts cells, macros and taps over the core area; the specification sets it at 45%.
 set target 45.0
 set tolerance 0.5
 
-read_db $::env(DATABASE)
+if {[string match *.def $::env(DATABASE)]} {
+  set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+  read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
+  read_lef $cells/lef/sky130_fd_sc_hd.lef
+  read_def $::env(DATABASE)
+} else {
+  read_db $::env(DATABASE)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

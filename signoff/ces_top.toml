@@ -3,10 +3,11 @@ design = "design.json"
 
 [vars]
 variant = "base"
+stage = "6_final"                  # an earlier database (4_cts) for a look at the netlist checks
 
 [files]
 synth = "build/flow/results/sky130hd/ces_top/$variant/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ces_top/$variant/6_final.odb"
+odb = "build/flow/results/sky130hd/ces_top/$variant/$stage.odb"
 gds = "build/flow/results/sky130hd/ces_top/$variant/6_final.gds"
 
 # MODES
@@ -72,7 +73,7 @@ reason = "the flow swaps in scan flops and stitches the chains after global plac
 
 # POWER
 # Feed points at the west and east ends of every met5 strap, copied from the power_sources.toml that
-# flow/scripts/power_sources.tcl writes for the placed database of run place-4; a new outline needs a new copy.
+# flow/scripts/power_sources.tcl writes for the floorplan of run place-6; a new outline needs a new copy.
 [power]
-sources.VDD = [["met5", 0.800, 2143.360], ["met5", 3445.520, 2143.360], ["met5", 0.800, 2116.160], ["met5", 3445.520, 2116.160], ["met5", 0.800, 2088.960], ["met5", 3445.520, 2088.960], ["met5", 0.800, 2061.760], ["met5", 3445.520, 2061.760], ["met5", 0.800, 2034.560], ["met5", 3445.520, 2034.560], ["met5", 0.800, 2007.360], ["met5", 3445.520, 2007.360], ["met5", 0.800, 1980.160], ["met5", 3445.520, 1980.160], ["met5", 0.800, 1952.960], ["met5", 3445.520, 1952.960], ["met5", 0.800, 1925.760], ["met5", 3445.520, 1925.760], ["met5", 0.800, 1898.560], ["met5", 3445.520, 1898.560], ["met5", 0.800, 1871.360], ["met5", 3445.520, 1871.360], ["met5", 0.800, 1844.160], ["met5", 3445.520, 1844.160], ["met5", 0.800, 1816.960], ["met5", 3445.520, 1816.960], ["met5", 0.800, 1789.760], ["met5", 3445.520, 1789.760], ["met5", 0.800, 1762.560], ["met5", 3445.520, 1762.560], ["met5", 0.800, 1735.360], ["met5", 3445.520, 1735.360], ["met5", 0.800, 1708.160], ["met5", 3445.520, 1708.160], ["met5", 0.800, 1680.960], ["met5", 3445.520, 1680.960], ["met5", 0.800, 1653.760], ["met5", 3445.520, 1653.760], ["met5", 0.800, 1626.560], ["met5", 3445.520, 1626.560], ["met5", 0.800, 1599.360], ["met5", 3445.520, 1599.360], ["met5", 0.800, 1572.160], ["met5", 3445.520, 1572.160], ["met5", 0.800, 1544.960], ["met5", 3445.520, 1544.960], ["met5", 0.800, 1517.760], ["met5", 3445.520, 1517.760], ["met5", 0.800, 1490.560], ["met5", 3445.520, 1490.560], ["met5", 0.800, 1463.360], ["met5", 3445.520, 1463.360], ["met5", 0.800, 1436.160], ["met5", 3445.520, 1436.160], ["met5", 0.800, 1408.960], ["met5", 3445.520, 1408.960], ["met5", 0.800, 1381.760], ["met5", 3445.520, 1381.760], ["met5", 0.800, 1354.560], ["met5", 3445.520, 1354.560], ["met5", 0.800, 1327.360], ["met5", 3445.520, 1327.360], ["met5", 0.800, 1300.160], ["met5", 3445.520, 1300.160], ["met5", 0.800, 1272.960], ["met5", 3445.520, 1272.960], ["met5", 0.800, 1245.760], ["met5", 3445.520, 1245.760], ["met5", 0.800, 1218.560], ["met5", 3445.520, 1218.560], ["met5", 0.800, 1191.360], ["met5", 3445.520, 1191.360], ["met5", 0.800, 1164.160], ["met5", 3445.520, 1164.160], ["met5", 0.800, 1136.960], ["met5", 3445.520, 1136.960], ["met5", 0.800, 1109.760], ["met5", 3445.520, 1109.760], ["met5", 0.800, 1082.560], ["met5", 3445.520, 1082.560], ["met5", 0.800, 1055.360], ["met5", 3445.520, 1055.360], ["met5", 0.800, 1028.160], ["met5", 3445.520, 1028.160], ["met5", 0.800, 1000.960], ["met5", 3445.520, 1000.960], ["met5", 0.800, 973.760], ["met5", 3445.520, 973.760], ["met5", 0.800, 946.560], ["met5", 3445.520, 946.560], ["met5", 0.800, 919.360], ["met5", 3445.520, 919.360], ["met5", 0.800, 892.160], ["met5", 3445.520, 892.160], ["met5", 0.800, 864.960], ["met5", 3445.520, 864.960], ["met5", 0.800, 837.760], ["met5", 3445.520, 837.760], ["met5", 0.800, 810.560], ["met5", 3445.520, 810.560], ["met5", 0.800, 783.360], ["met5", 3445.520, 783.360], ["met5", 0.800, 756.160], ["met5", 3445.520, 756.160], ["met5", 0.800, 728.960], ["met5", 3445.520, 728.960], ["met5", 0.800, 701.760], ["met5", 3445.520, 701.760], ["met5", 0.800, 674.560], ["met5", 3445.520, 674.560], ["met5", 0.800, 647.360], ["met5", 3445.520, 647.360], ["met5", 0.800, 620.160], ["met5", 3445.520, 620.160], ["met5", 0.800, 592.960], ["met5", 3445.520, 592.960], ["met5", 0.800, 565.760], ["met5", 3445.520, 565.760], ["met5", 0.800, 538.560], ["met5", 3445.520, 538.560], ["met5", 0.800, 511.360], ["met5", 3445.520, 511.360], ["met5", 0.800, 484.160], ["met5", 3445.520, 484.160], ["met5", 0.800, 456.960], ["met5", 3445.520, 456.960], ["met5", 0.800, 429.760], ["met5", 3445.520, 429.760], ["met5", 0.800, 402.560], ["met5", 3445.520, 402.560], ["met5", 0.800, 375.360], ["met5", 3445.520, 375.360], ["met5", 0.800, 348.160], ["met5", 3445.520, 348.160], ["met5", 0.800, 320.960], ["met5", 3445.520, 320.960], ["met5", 0.800, 293.760], ["met5", 3445.520, 293.760], ["met5", 0.800, 266.560], ["met5", 3445.520, 266.560], ["met5", 0.800, 239.360], ["met5", 3445.520, 239.360], ["met5", 0.800, 212.160], ["met5", 3445.520, 212.160], ["met5", 0.800, 184.960], ["met5", 3445.520, 184.960], ["met5", 0.800, 157.760], ["met5", 3445.520, 157.760], ["met5", 0.800, 130.560], ["met5", 3445.520, 130.560], ["met5", 0.800, 103.360], ["met5", 3445.520, 103.360], ["met5", 0.800, 76.160], ["met5", 3445.520, 76.160], ["met5", 0.800, 48.960], ["met5", 3445.520, 48.960]]
-sources.VSS = [["met5", 0.800, 2129.760], ["met5", 3445.520, 2129.760], ["met5", 0.800, 2102.560], ["met5", 3445.520, 2102.560], ["met5", 0.800, 2075.360], ["met5", 3445.520, 2075.360], ["met5", 0.800, 2048.160], ["met5", 3445.520, 2048.160], ["met5", 0.800, 2020.960], ["met5", 3445.520, 2020.960], ["met5", 0.800, 1993.760], ["met5", 3445.520, 1993.760], ["met5", 0.800, 1966.560], ["met5", 3445.520, 1966.560], ["met5", 0.800, 1939.360], ["met5", 3445.520, 1939.360], ["met5", 0.800, 1912.160], ["met5", 3445.520, 1912.160], ["met5", 0.800, 1884.960], ["met5", 3445.520, 1884.960], ["met5", 0.800, 1857.760], ["met5", 3445.520, 1857.760], ["met5", 0.800, 1830.560], ["met5", 3445.520, 1830.560], ["met5", 0.800, 1803.360], ["met5", 3445.520, 1803.360], ["met5", 0.800, 1776.160], ["met5", 3445.520, 1776.160], ["met5", 0.800, 1748.960], ["met5", 3445.520, 1748.960], ["met5", 0.800, 1721.760], ["met5", 3445.520, 1721.760], ["met5", 0.800, 1694.560], ["met5", 3445.520, 1694.560], ["met5", 0.800, 1667.360], ["met5", 3445.520, 1667.360], ["met5", 0.800, 1640.160], ["met5", 3445.520, 1640.160], ["met5", 0.800, 1612.960], ["met5", 3445.520, 1612.960], ["met5", 0.800, 1585.760], ["met5", 3445.520, 1585.760], ["met5", 0.800, 1558.560], ["met5", 3445.520, 1558.560], ["met5", 0.800, 1531.360], ["met5", 3445.520, 1531.360], ["met5", 0.800, 1504.160], ["met5", 3445.520, 1504.160], ["met5", 0.800, 1476.960], ["met5", 3445.520, 1476.960], ["met5", 0.800, 1449.760], ["met5", 3445.520, 1449.760], ["met5", 0.800, 1422.560], ["met5", 3445.520, 1422.560], ["met5", 0.800, 1395.360], ["met5", 3445.520, 1395.360], ["met5", 0.800, 1368.160], ["met5", 3445.520, 1368.160], ["met5", 0.800, 1340.960], ["met5", 3445.520, 1340.960], ["met5", 0.800, 1313.760], ["met5", 3445.520, 1313.760], ["met5", 0.800, 1286.560], ["met5", 3445.520, 1286.560], ["met5", 0.800, 1259.360], ["met5", 3445.520, 1259.360], ["met5", 0.800, 1232.160], ["met5", 3445.520, 1232.160], ["met5", 0.800, 1204.960], ["met5", 3445.520, 1204.960], ["met5", 0.800, 1177.760], ["met5", 3445.520, 1177.760], ["met5", 0.800, 1150.560], ["met5", 3445.520, 1150.560], ["met5", 0.800, 1123.360], ["met5", 3445.520, 1123.360], ["met5", 0.800, 1096.160], ["met5", 3445.520, 1096.160], ["met5", 0.800, 1068.960], ["met5", 3445.520, 1068.960], ["met5", 0.800, 1041.760], ["met5", 3445.520, 1041.760], ["met5", 0.800, 1014.560], ["met5", 3445.520, 1014.560], ["met5", 0.800, 987.360], ["met5", 3445.520, 987.360], ["met5", 0.800, 960.160], ["met5", 3445.520, 960.160], ["met5", 0.800, 932.960], ["met5", 3445.520, 932.960], ["met5", 0.800, 905.760], ["met5", 3445.520, 905.760], ["met5", 0.800, 878.560], ["met5", 3445.520, 878.560], ["met5", 0.800, 851.360], ["met5", 3445.520, 851.360], ["met5", 0.800, 824.160], ["met5", 3445.520, 824.160], ["met5", 0.800, 796.960], ["met5", 3445.520, 796.960], ["met5", 0.800, 769.760], ["met5", 3445.520, 769.760], ["met5", 0.800, 742.560], ["met5", 3445.520, 742.560], ["met5", 0.800, 715.360], ["met5", 3445.520, 715.360], ["met5", 0.800, 688.160], ["met5", 3445.520, 688.160], ["met5", 0.800, 660.960], ["met5", 3445.520, 660.960], ["met5", 0.800, 633.760], ["met5", 3445.520, 633.760], ["met5", 0.800, 606.560], ["met5", 3445.520, 606.560], ["met5", 0.800, 579.360], ["met5", 3445.520, 579.360], ["met5", 0.800, 552.160], ["met5", 3445.520, 552.160], ["met5", 0.800, 524.960], ["met5", 3445.520, 524.960], ["met5", 0.800, 497.760], ["met5", 3445.520, 497.760], ["met5", 0.800, 470.560], ["met5", 3445.520, 470.560], ["met5", 0.800, 443.360], ["met5", 3445.520, 443.360], ["met5", 0.800, 416.160], ["met5", 3445.520, 416.160], ["met5", 0.800, 388.960], ["met5", 3445.520, 388.960], ["met5", 0.800, 361.760], ["met5", 3445.520, 361.760], ["met5", 0.800, 334.560], ["met5", 3445.520, 334.560], ["met5", 0.800, 307.360], ["met5", 3445.520, 307.360], ["met5", 0.800, 280.160], ["met5", 3445.520, 280.160], ["met5", 0.800, 252.960], ["met5", 3445.520, 252.960], ["met5", 0.800, 225.760], ["met5", 3445.520, 225.760], ["met5", 0.800, 198.560], ["met5", 3445.520, 198.560], ["met5", 0.800, 171.360], ["met5", 3445.520, 171.360], ["met5", 0.800, 144.160], ["met5", 3445.520, 144.160], ["met5", 0.800, 116.960], ["met5", 3445.520, 116.960], ["met5", 0.800, 89.760], ["met5", 3445.520, 89.760], ["met5", 0.800, 62.560], ["met5", 3445.520, 62.560], ["met5", 0.800, 35.360], ["met5", 3445.520, 35.360]]
+sources.VDD = [["met5", 0.800, 2170.560], ["met5", 3488.760, 2170.560], ["met5", 0.800, 2143.360], ["met5", 3488.760, 2143.360], ["met5", 0.800, 2116.160], ["met5", 3488.760, 2116.160], ["met5", 0.800, 2088.960], ["met5", 3488.760, 2088.960], ["met5", 0.800, 2061.760], ["met5", 3488.760, 2061.760], ["met5", 0.800, 2034.560], ["met5", 3488.760, 2034.560], ["met5", 0.800, 2007.360], ["met5", 3488.760, 2007.360], ["met5", 0.800, 1980.160], ["met5", 3488.760, 1980.160], ["met5", 0.800, 1952.960], ["met5", 3488.760, 1952.960], ["met5", 0.800, 1925.760], ["met5", 3488.760, 1925.760], ["met5", 0.800, 1898.560], ["met5", 3488.760, 1898.560], ["met5", 0.800, 1871.360], ["met5", 3488.760, 1871.360], ["met5", 0.800, 1844.160], ["met5", 3488.760, 1844.160], ["met5", 0.800, 1816.960], ["met5", 3488.760, 1816.960], ["met5", 0.800, 1789.760], ["met5", 3488.760, 1789.760], ["met5", 0.800, 1762.560], ["met5", 3488.760, 1762.560], ["met5", 0.800, 1735.360], ["met5", 3488.760, 1735.360], ["met5", 0.800, 1708.160], ["met5", 3488.760, 1708.160], ["met5", 0.800, 1680.960], ["met5", 3488.760, 1680.960], ["met5", 0.800, 1653.760], ["met5", 3488.760, 1653.760], ["met5", 0.800, 1626.560], ["met5", 3488.760, 1626.560], ["met5", 0.800, 1599.360], ["met5", 3488.760, 1599.360], ["met5", 0.800, 1572.160], ["met5", 3488.760, 1572.160], ["met5", 0.800, 1544.960], ["met5", 3488.760, 1544.960], ["met5", 0.800, 1517.760], ["met5", 3488.760, 1517.760], ["met5", 0.800, 1490.560], ["met5", 3488.760, 1490.560], ["met5", 0.800, 1463.360], ["met5", 3488.760, 1463.360], ["met5", 0.800, 1436.160], ["met5", 3488.760, 1436.160], ["met5", 0.800, 1408.960], ["met5", 3488.760, 1408.960], ["met5", 0.800, 1381.760], ["met5", 3488.760, 1381.760], ["met5", 0.800, 1354.560], ["met5", 3488.760, 1354.560], ["met5", 0.800, 1327.360], ["met5", 3488.760, 1327.360], ["met5", 0.800, 1300.160], ["met5", 3488.760, 1300.160], ["met5", 0.800, 1272.960], ["met5", 3488.760, 1272.960], ["met5", 0.800, 1245.760], ["met5", 3488.760, 1245.760], ["met5", 0.800, 1218.560], ["met5", 3488.760, 1218.560], ["met5", 0.800, 1191.360], ["met5", 3488.760, 1191.360], ["met5", 0.800, 1164.160], ["met5", 3488.760, 1164.160], ["met5", 0.800, 1136.960], ["met5", 3488.760, 1136.960], ["met5", 0.800, 1109.760], ["met5", 3488.760, 1109.760], ["met5", 0.800, 1082.560], ["met5", 3488.760, 1082.560], ["met5", 0.800, 1055.360], ["met5", 3488.760, 1055.360], ["met5", 0.800, 1028.160], ["met5", 3488.760, 1028.160], ["met5", 0.800, 1000.960], ["met5", 3488.760, 1000.960], ["met5", 0.800, 973.760], ["met5", 3488.760, 973.760], ["met5", 0.800, 946.560], ["met5", 3488.760, 946.560], ["met5", 0.800, 919.360], ["met5", 3488.760, 919.360], ["met5", 0.800, 892.160], ["met5", 3488.760, 892.160], ["met5", 0.800, 864.960], ["met5", 3488.760, 864.960], ["met5", 0.800, 837.760], ["met5", 3488.760, 837.760], ["met5", 0.800, 810.560], ["met5", 3488.760, 810.560], ["met5", 0.800, 783.360], ["met5", 3488.760, 783.360], ["met5", 0.800, 756.160], ["met5", 3488.760, 756.160], ["met5", 0.800, 728.960], ["met5", 3488.760, 728.960], ["met5", 0.800, 701.760], ["met5", 3488.760, 701.760], ["met5", 0.800, 674.560], ["met5", 3488.760, 674.560], ["met5", 0.800, 647.360], ["met5", 3488.760, 647.360], ["met5", 0.800, 620.160], ["met5", 3488.760, 620.160], ["met5", 0.800, 592.960], ["met5", 3488.760, 592.960], ["met5", 0.800, 565.760], ["met5", 3488.760, 565.760], ["met5", 0.800, 538.560], ["met5", 3488.760, 538.560], ["met5", 0.800, 511.360], ["met5", 3488.760, 511.360], ["met5", 0.800, 484.160], ["met5", 3488.760, 484.160], ["met5", 0.800, 456.960], ["met5", 3488.760, 456.960], ["met5", 0.800, 429.760], ["met5", 3488.760, 429.760], ["met5", 0.800, 402.560], ["met5", 3488.760, 402.560], ["met5", 0.800, 375.360], ["met5", 3488.760, 375.360], ["met5", 0.800, 348.160], ["met5", 3488.760, 348.160], ["met5", 0.800, 320.960], ["met5", 3488.760, 320.960], ["met5", 0.800, 293.760], ["met5", 3488.760, 293.760], ["met5", 0.800, 266.560], ["met5", 3488.760, 266.560], ["met5", 0.800, 239.360], ["met5", 3488.760, 239.360], ["met5", 0.800, 212.160], ["met5", 3488.760, 212.160], ["met5", 0.800, 184.960], ["met5", 3488.760, 184.960], ["met5", 0.800, 157.760], ["met5", 3488.760, 157.760], ["met5", 0.800, 130.560], ["met5", 3488.760, 130.560], ["met5", 0.800, 103.360], ["met5", 3488.760, 103.360], ["met5", 0.800, 76.160], ["met5", 3488.760, 76.160], ["met5", 0.800, 48.960], ["met5", 3488.760, 48.960]]
+sources.VSS = [["met5", 0.800, 2156.960], ["met5", 3488.760, 2156.960], ["met5", 0.800, 2129.760], ["met5", 3488.760, 2129.760], ["met5", 0.800, 2102.560], ["met5", 3488.760, 2102.560], ["met5", 0.800, 2075.360], ["met5", 3488.760, 2075.360], ["met5", 0.800, 2048.160], ["met5", 3488.760, 2048.160], ["met5", 0.800, 2020.960], ["met5", 3488.760, 2020.960], ["met5", 0.800, 1993.760], ["met5", 3488.760, 1993.760], ["met5", 0.800, 1966.560], ["met5", 3488.760, 1966.560], ["met5", 0.800, 1939.360], ["met5", 3488.760, 1939.360], ["met5", 0.800, 1912.160], ["met5", 3488.760, 1912.160], ["met5", 0.800, 1884.960], ["met5", 3488.760, 1884.960], ["met5", 0.800, 1857.760], ["met5", 3488.760, 1857.760], ["met5", 0.800, 1830.560], ["met5", 3488.760, 1830.560], ["met5", 0.800, 1803.360], ["met5", 3488.760, 1803.360], ["met5", 0.800, 1776.160], ["met5", 3488.760, 1776.160], ["met5", 0.800, 1748.960], ["met5", 3488.760, 1748.960], ["met5", 0.800, 1721.760], ["met5", 3488.760, 1721.760], ["met5", 0.800, 1694.560], ["met5", 3488.760, 1694.560], ["met5", 0.800, 1667.360], ["met5", 3488.760, 1667.360], ["met5", 0.800, 1640.160], ["met5", 3488.760, 1640.160], ["met5", 0.800, 1612.960], ["met5", 3488.760, 1612.960], ["met5", 0.800, 1585.760], ["met5", 3488.760, 1585.760], ["met5", 0.800, 1558.560], ["met5", 3488.760, 1558.560], ["met5", 0.800, 1531.360], ["met5", 3488.760, 1531.360], ["met5", 0.800, 1504.160], ["met5", 3488.760, 1504.160], ["met5", 0.800, 1476.960], ["met5", 3488.760, 1476.960], ["met5", 0.800, 1449.760], ["met5", 3488.760, 1449.760], ["met5", 0.800, 1422.560], ["met5", 3488.760, 1422.560], ["met5", 0.800, 1395.360], ["met5", 3488.760, 1395.360], ["met5", 0.800, 1368.160], ["met5", 3488.760, 1368.160], ["met5", 0.800, 1340.960], ["met5", 3488.760, 1340.960], ["met5", 0.800, 1313.760], ["met5", 3488.760, 1313.760], ["met5", 0.800, 1286.560], ["met5", 3488.760, 1286.560], ["met5", 0.800, 1259.360], ["met5", 3488.760, 1259.360], ["met5", 0.800, 1232.160], ["met5", 3488.760, 1232.160], ["met5", 0.800, 1204.960], ["met5", 3488.760, 1204.960], ["met5", 0.800, 1177.760], ["met5", 3488.760, 1177.760], ["met5", 0.800, 1150.560], ["met5", 3488.760, 1150.560], ["met5", 0.800, 1123.360], ["met5", 3488.760, 1123.360], ["met5", 0.800, 1096.160], ["met5", 3488.760, 1096.160], ["met5", 0.800, 1068.960], ["met5", 3488.760, 1068.960], ["met5", 0.800, 1041.760], ["met5", 3488.760, 1041.760], ["met5", 0.800, 1014.560], ["met5", 3488.760, 1014.560], ["met5", 0.800, 987.360], ["met5", 3488.760, 987.360], ["met5", 0.800, 960.160], ["met5", 3488.760, 960.160], ["met5", 0.800, 932.960], ["met5", 3488.760, 932.960], ["met5", 0.800, 905.760], ["met5", 3488.760, 905.760], ["met5", 0.800, 878.560], ["met5", 3488.760, 878.560], ["met5", 0.800, 851.360], ["met5", 3488.760, 851.360], ["met5", 0.800, 824.160], ["met5", 3488.760, 824.160], ["met5", 0.800, 796.960], ["met5", 3488.760, 796.960], ["met5", 0.800, 769.760], ["met5", 3488.760, 769.760], ["met5", 0.800, 742.560], ["met5", 3488.760, 742.560], ["met5", 0.800, 715.360], ["met5", 3488.760, 715.360], ["met5", 0.800, 688.160], ["met5", 3488.760, 688.160], ["met5", 0.800, 660.960], ["met5", 3488.760, 660.960], ["met5", 0.800, 633.760], ["met5", 3488.760, 633.760], ["met5", 0.800, 606.560], ["met5", 3488.760, 606.560], ["met5", 0.800, 579.360], ["met5", 3488.760, 579.360], ["met5", 0.800, 552.160], ["met5", 3488.760, 552.160], ["met5", 0.800, 524.960], ["met5", 3488.760, 524.960], ["met5", 0.800, 497.760], ["met5", 3488.760, 497.760], ["met5", 0.800, 470.560], ["met5", 3488.760, 470.560], ["met5", 0.800, 443.360], ["met5", 3488.760, 443.360], ["met5", 0.800, 416.160], ["met5", 3488.760, 416.160], ["met5", 0.800, 388.960], ["met5", 3488.760, 388.960], ["met5", 0.800, 361.760], ["met5", 3488.760, 361.760], ["met5", 0.800, 334.560], ["met5", 3488.760, 334.560], ["met5", 0.800, 307.360], ["met5", 3488.760, 307.360], ["met5", 0.800, 280.160], ["met5", 3488.760, 280.160], ["met5", 0.800, 252.960], ["met5", 3488.760, 252.960], ["met5", 0.800, 225.760], ["met5", 3488.760, 225.760], ["met5", 0.800, 198.560], ["met5", 3488.760, 198.560], ["met5", 0.800, 171.360], ["met5", 3488.760, 171.360], ["met5", 0.800, 144.160], ["met5", 3488.760, 144.160], ["met5", 0.800, 116.960], ["met5", 3488.760, 116.960], ["met5", 0.800, 89.760], ["met5", 3488.760, 89.760], ["met5", 0.800, 62.560], ["met5", 3488.760, 62.560], ["met5", 0.800, 35.360], ["met5", 3488.760, 35.360]]
