@@ -37,7 +37,7 @@ test: check-size check-cells-fault xcheck xcheck-fault bench
 
 # CONTINUOUS INTEGRATION
 ci: test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function
 	$(MAKE) flow-check flow-check-bad
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 

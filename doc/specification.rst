@@ -37,6 +37,14 @@ rest of the block           500             6,946         read capture flops of 
 whole block                 38,000          69,649
 ==========================  ==============  ============  ==========================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 07b0b60. The outline is fixed with it: a die of 3,489.56 x 2,200.48 um with a core of
+3,449.08 x 2,156.96 um (1.60:1), at a starting utilization of 44.81% (cells, scan twins, taps and macros over the
+core, run place-6, read by ``scripts/utilization.tcl``). From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and is named with it in the commit.
+
 Units
 -----
 

@@ -18,6 +18,9 @@ place-4         e72d4e2   detailed placement  -0.66     -27.4      139         -
 place-5         07b0b60   detailed placement  -0.15     -1.1       16          --    --        --   3,372,350 (47%)
 place-5r        07b0b60   placement repair    -0.001    -0.001     1           --    --        --   3,372,350 (47%)
 cts-1           07b0b60   clock tree repair   stopped with -1.31 ns on 1,005 endpoints, clock-gate enables (record 05)
+cts-2           07b0b60   clock tree repair   -0.143    -0.3       2           0.050 --        --   76,685 cells (record 06)
+grt-1           07b0b60   global route        stopped, overflow not cleared in three rounds (record 07)
+place-6         07b0b60   placement repair    0.000     0.000      0           --    --        --   3,377,678 (45.4%)
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
