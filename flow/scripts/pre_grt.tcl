@@ -6,4 +6,17 @@ source [file join [file dirname [info script]] padding.tcl]
 foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock $::env(MIN_CLK_ROUTING_LAYER)-met4
+
+# CLOCK WIRE RULES
+# The 256 gated banks each span up to 1 mm of a channel, and their trees with double spacing filled the horizontal
+# tracks of the south band (grt-2). FastRoute drops the rule one net at a time and starts its overflow iterations
+# again for each, so the rule is cleared on every clock net before routing.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  incr cleared
+}
+puts "pre_grt: non-default rule cleared on $cleared clock nets"
