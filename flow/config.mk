@@ -83,11 +83,14 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 export GRT_LAYER_ADJUSTMENTS ?= 0.25 0.2 0.1 0.1
-# The per-circuit configuration buses cross the macro rows and leave about 25,000 tracks of overflow that more
-# iterations do not clear (runs/08), so global routing keeps its overflow and detailed routing stops after 8 passes.
-# The routed pass then shows every class of violation; both settings go once the buses are fixed.
+# About 25,000 tracks of overflow, over half of it inside the macro rows, do not clear with more iterations
+# (runs/08), so global routing keeps its overflow, repair after global routing is skipped
+# and detailed routing stops after 3 passes, without a second antenna round. The routed pass then shows every class
+# of violation; these settings go once the overflow is solved.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export MIN_ROUTING_LAYER = met1

@@ -20,3 +20,17 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "pre_grt: non-default rule cleared on $cleared clock nets"
+
+# OVERFLOW KEPT
+# While the overflow is kept (GLOBAL_ROUTE_ARGS), the flow's later incremental calls must keep it too, or they stop
+# with GRT-0116. Each of them also gets five overflow iterations, as the first call has.
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+      if {"-congestion_iterations" ni $args} { lappend args -congestion_iterations 5 }
+    }
+    uplevel 1 [list ::flow_global_route {*}$args]
+  }
+}
