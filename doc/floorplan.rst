@@ -135,6 +135,30 @@ SCE is driven by a tree built in the same step: runs of 32 flops along a chain s
 a ``buf_8`` on ``scan_en`` (402 leaves at full size). With SCE on ``scan_en`` before placement, repair in
 timing-driven placement spent over 40 minutes on that single net of 12,800 pins.
 
+Clock tree
+----------
+
+The stock tree builder puts the SRAM clock pins on a macro tree of their own, beside the clock gates. Read data comes
+after the falling edge and is captured at the next rising edge, so each macro must be clocked no later than its
+capture flops. ``flow/scripts/pre_cts.tcl`` therefore takes the twenty SRAM clock pins off ``clk_core`` before the
+tree is built, and ``flow/scripts/sram_clocks.tcl`` joins each pin afterwards to the input net of the buffer that
+clocks the earliest of its capture flops (a write-only port follows its macro's read port). On cts-3, with placement
+parasitics, every SRAM clock pin arrives 0.01 to 0.53 ns ahead of its capture flops (``scripts/clock_arrivals.tcl``).
+
+The tree builder moves each clock gate towards its bank, which can leave the gate's enable driver on a long wire.
+``flow/scripts/post_cts.tcl`` runs ``repair_design`` on the new wires before the SDC is read again with
+``::clock_tree_built`` set and timing is repaired at both corners with a 0.05 ns hold margin.
+
+Routing
+-------
+
+Signals route on met1 to met4. Global routing holds back 25%, 20%, 10% and 10% of met1 to met4
+(``GRT_LAYER_ADJUSTMENTS``), and clock nets may use the same four layers without the tree's double-spacing rule,
+because the trees of the 256 gated banks filled met3 in the south band with it (``runs/08_wider_channel.rst``).
+Antennas are repaired after global routing with a ratio margin of 30%, against SRAM views that carry
+``ANTENNAGATEAREA 0.06`` on every input. The first routed pass keeps the global router's overflow and stops detailed
+routing after three passes (``runs/09_first_routed_pass.rst``).
+
 Checks
 ------
 

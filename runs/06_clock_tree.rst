@@ -49,7 +49,7 @@ parasitics; the routed figures are in the sign-off record):
    registers at psn_out           387   5.928   6.075   6.265   0.338
    registers at apb                82   1.129   1.165   1.256   0.127
 
-Every SRAM clock pin arrives ahead of its capture flops, by 0.35 to 1.08 ns.
+Every SRAM clock pin arrives ahead of its capture flops, by 0.32 to 1.08 ns.
 
 ==========  ==================  =========  =========  =========  ======
 Run         Stage               WNS (ns)   TNS (ns)   Hold (ns)  Cells
