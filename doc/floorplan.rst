@@ -171,8 +171,8 @@ the placed database):
 - a placement violation of the cells,
 - a supply pin off its net, or a supply net that fails ``check_power_grid``.
 
-``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and scan targets: utilization at synthesis
-(45% within 0.5 points) and after placement (44.5 to 60%), the 1.6:1 outline, the macro rows, their order,
+``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and scan targets: starting utilization
+(synthesized area, scan twins and taps, 45% within 0.5 points) and after placement (44.5 to 60%), the 1.6:1 outline, the macro rows, their order,
 orientation and 6.9 um grid, the 60 um keep-outs, both pin edges against the pin-order file, the eight chains traced
 through the netlist (one clock each, seven balanced on ``clk_core`` and one on ``pclk``, none ending on a
 synchronizer, every scan flop on a chain with SCE from ``scan_en``), and signal layers met1 to met4 with supply pins

@@ -34,10 +34,20 @@ foreach inst [$block getInsts] {
 set channel [open $::env(REPORTS_DIR)/synth_stat.txt]
 regexp {Chip area for top module '\\ces_top': ([0-9.]+)} [read $channel] -> synth_area
 close $channel
-set start [expr {100.0 * ($synth_area + $tap_area) / $core_area}]
+# The core is sized for the scan twins that the floorplan swaps in, so their growth counts from the start.
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__)s(dfx[tb]p_[0-9])$} $name -> prefix plain]} continue
+  set twin [$inst getMaster]
+  set flop [[ord::get_db] findMaster $prefix$plain]
+  set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - \
+    [um [$flop getWidth]] * [um [$flop getHeight]]}]
+}
+set start [expr {100.0 * ($synth_area + $scan_growth + $tap_area) / $core_area}]
 set placed [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set aspect [expr {[$core dx] / double([$core dy])}]
-puts [format "utilization: %.1f%% at synthesis, %.1f%% placed; core %.1f x %.1f um, %.2f:1" \
+puts [format "utilization: %.1f%% at the start (synthesis, scan twins, taps), %.1f%% placed; core %.1f x %.1f um, %.2f:1" \
   $start $placed [um [$core dx]] [um [$core dy]] $aspect]
 check {abs($start - 45.0) <= 0.5} [format "starting utilization %.1f%%, not 45%%" $start]
 check {$placed >= 44.5 && $placed <= 60.0} [format "placed utilization %.1f%% outside 44.5 to 60%%" $placed]
