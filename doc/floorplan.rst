@@ -157,7 +157,7 @@ Signals route on met1 to met4. Global routing holds back 25%, 20%, 10% and 10% o
 because the trees of the 256 gated banks filled met3 in the south band with it (``runs/08_wider_channel.rst``).
 Antennas are repaired after global routing with a ratio margin of 30%, against SRAM views that carry
 ``ANTENNAGATEAREA 0.06`` on every input. The first routed pass keeps the global router's overflow and stops detailed
-routing after three passes (``runs/09_first_routed_pass.rst``).
+routing after its pass 3 (``runs/09_first_routed_pass.rst``).
 
 Checks
 ------

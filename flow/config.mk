@@ -84,9 +84,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 export GRT_LAYER_ADJUSTMENTS ?= 0.25 0.2 0.1 0.1
 # About 25,000 tracks of overflow, over half of it inside the macro rows, do not clear with more iterations
-# (runs/08), so global routing keeps its overflow, repair after global routing is skipped
-# and detailed routing stops after 3 passes, without a second antenna round. The routed pass then shows every class
-# of violation; these settings go once the overflow is solved.
+# (runs/08), so global routing keeps its overflow, repair after global routing is skipped and detailed routing
+# stops after its pass 3 (four passes), without a second antenna round. The routed pass then shows every class of
+# violation; these settings go once the overflow is solved.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 3

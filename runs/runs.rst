@@ -3,8 +3,10 @@ Runs
 
 One row a flow run of ``ces_top``. Setup figures are at the slow corner (ss, 100C, 1.60 V) with 5% derates and
 0.4 ns uncertainty, placement parasitics and ideal clocks, read by ``scripts/report_place_timing.tcl`` from the run's
-``3_place.odb``. No run has finished the clock tree yet, so hold, overflow and DRC are not measured. Area is the design
-area of the placed database (cells, taps and macros) with its utilization of the core.
+``3_place.odb``, or after the tree with the tree's propagated clocks from the stage's own repair log. Hold is the worst
+hold slack after repair with its 0.05 ns margin. Overflow is the global router's total in tracks, and DRC the detailed
+router's violation count. Area is the design area of the placed database (cells, taps and macros) with its
+utilization of the core, or the cell count without taps.
 
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 Run             RTL       Stage reached       WNS (ns)  TNS (ns)   Violators   Hold  Overflow  DRC  Area (um2, util)
@@ -21,6 +23,13 @@ cts-1           07b0b60   clock tree repair   stopped with -1.31 ns on 1,005 end
 cts-2           07b0b60   clock tree repair   -0.143    -0.3       2           0.050 --        --   76,685 cells (record 06)
 grt-1           07b0b60   global route        stopped, overflow not cleared in three rounds (record 07)
 place-6         07b0b60   placement repair    0.000     0.000      0           --    --        --   3,377,678 (45.4%)
+cts-3           07b0b60   clock tree repair   -0.070    -0.1       2           0.050 --        --   77,164 cells (record 08)
+grt-2           07b0b60   global route        stopped in the third round, overflow over 145,000 after 5 iterations (record 08)
+grt-2g          07b0b60   global route        stopped in the third round, adjustments 0.25/0.2/0.1/0.1 (record 08)
+grt-3           07b0b60   global route        stopped, 29,133 tracks after 15 iterations, clock rule cleared (record 08)
+grt-4           07b0b60   global route        stopped in the incremental reroute after repair (record 09)
+grt-4e          07b0b60   global route        GRT-0116 in the flow's incremental call (record 09)
+route-1         07b0b60   detailed route      --        --         --          --    30,325    183,906  stopped (record 09)
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -30,3 +39,7 @@ Records:
 - ``03_first_placed_timing.rst``: the first placed timing and the fixes that took it from -9.4 to -0.66 ns.
 - ``04_placement_repair.rst``: the APB capture and one round of setup repair at placement.
 - ``05_first_clock_tree.rst``: the first clock tree, stopped in repair on the clock-gate enables.
+- ``06_clock_tree.rst``: clock-gate enables after the tree moved the gates, and the SRAM clock pins on the register tree.
+- ``07_first_global_route.rst``: the first global route, and why channel 1 grew.
+- ``08_wider_channel.rst``: place-6, cts-3 and the gated banks' clock wires in global routing.
+- ``09_first_routed_pass.rst``: the routed pass with the overflow kept.
