@@ -41,27 +41,32 @@ Macro rows
 ----------
 
 Every macro uses both long faces and both short edges, so each row has a logic channel above and below it. The height
-left by the three rows (907 um at the size above) is shared out as 300 : 260 : 200 : 60 between the south band,
+left by the three rows (907 um at the size above) is shared out as 300 : 372 : 88 : 60 between the south band,
 channel 1, channel 2 and the north band, which keeps the proportions when the core moves with the synthesized area.
-Channel 1 holds the write registers of two rows, so it is the widest channel. The north band holds no logic and only
-carries the wires to row 3's write ports.
+Channel 1 holds the write registers of two rows and carries most of the wiring along the die, so it is the widest
+channel. Channel 2 holds only the jitter read capture, and the north band holds no logic and only carries the wires to
+row 3's write ports.
 
 =========  =============================================  ===========  ==========================================
 Band       Contents                                       Orientation  Reason
 =========  =============================================  ===========  ==========================================
 south      port logic and main pipelines (328 um)
 row 1      packing lo, packing hi, context, ACR state     MX           read ports (dout1) face the south band
-channel 1  write registers of row 1 and row 2 (287 um)
+channel 1  write registers of row 1 and row 2 (412 um)
 row 2      jitter low halves, pairs 0 to 2                R0           write ports (din0) face channel 1
-channel 2  jitter read capture and byte select (225 um)
+channel 2  jitter read capture and byte select (101 um)
 row 3      jitter high halves, pairs 0 to 2               MX           read ports face channel 2
 north      wires to row 3's write ports (66 um)
 =========  =============================================  ===========  ==========================================
 
-The first routed pass used 300 : 150 : 200 : 130. Global placement then packed channel 1 (169 um) to 40 to 55% cell
-density while the north band stayed empty, and global routing did not converge (``runs/07_first_global_route.rst``).
+The cells fill 15% of the core outside the macros, so the placement density target sets how far they spread. We use
+0.25. The first routed pass used 300 : 260 : 200 : 60 and a target of 0.40, and global placement then packed the
+south band and channel 1 between x = 1,100 and 2,600 um, where the wiring along the die needed up to 1.2 times the
+horizontal tracks of channel 1 while channel 2 used a fifth of its own. The router pushed the excess through the macro
+rows and left 30,325 tracks of overflow (``runs/10_channel_shares.rst``). Before that, 300 : 150 : 200 : 130 had packed
+channel 1 (169 um) to 40 to 55% cell density (``runs/07_first_global_route.rst``).
 
-Row 1 spreads its four macros with equal gaps, (core width - 2,325.8 um) / 5, which is 216 um here, so the packing
+Row 1 spreads its four macros with equal gaps, (core width - 2,325.8 um) / 5, which is 225 um here, so the packing
 pair stands over ``ts_in`` and ``psn_out`` and the ACR state near ``freq``. The jitter columns are packed to the east
 with 100 um between them and to the core edge, above ``psn_in`` and ``ts_out``. This leaves about 1,000 um at the
 west of rows 2 and 3 for the APB slave and the configuration registers. Every macro keeps at least 60 um free at its

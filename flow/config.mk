@@ -66,7 +66,9 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # PLACEMENT
-export PLACE_DENSITY = 0.40
+# The cells fill 15% of the free core. A target of 0.25 spreads them along the bands, because at 0.40 the placer
+# packed them into the middle third of the die and its horizontal tracks overflowed (runs/10).
+export PLACE_DENSITY = 0.25
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -83,14 +85,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 export GRT_LAYER_ADJUSTMENTS ?= 0.25 0.2 0.1 0.1
-# About 25,000 tracks of overflow, over half of it inside the macro rows, do not clear with more iterations
-# (runs/08), so global routing keeps its overflow, repair after global routing is skipped and detailed routing
-# stops after its pass 3 (four passes), without a second antenna round. The routed pass then shows every class of
-# violation; these settings go once the overflow is solved.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 3
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# FastRoute clears its last overflow slowly, so it gets 50 iterations. If some overflow is left, the flow goes on to
+# detailed routing, whose violation count then shows it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 24
+# Antennas are repaired in the hook with a ratio margin, in place of the flow's own call.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export MIN_ROUTING_LAYER = met1

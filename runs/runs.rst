@@ -30,6 +30,11 @@ grt-3           07b0b60   global route        stopped, 29,133 tracks after 15 it
 grt-4           07b0b60   global route        stopped in the incremental reroute after repair (record 09)
 grt-4e          07b0b60   global route        GRT-0116 in the flow's incremental call (record 09)
 route-1         07b0b60   detailed route      --        --         --          --    30,325    183,906  stopped (record 09)
+place-7         07b0b60   placement repair    -0.06     -0.27      11          --    --        --   3,389,993 (45.6%)
+cts-4           07b0b60   clock tree repair   -0.095    -0.2       4           0.050 --        --   78,641 cells (record 10)
+grt-5           07b0b60   global route        --        --         --          --    1,777     --   5 iterations, no repair (record 10)
+grt-6           07b0b60   global route        -1.19     -83.0      320         --    1,777     --   5 iterations, repair (record 10)
+grt-7           07b0b60   global route        50 iterations, 3 tracks left (record 10)
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -43,3 +48,4 @@ Records:
 - ``07_first_global_route.rst``: the first global route, and why channel 1 grew.
 - ``08_wider_channel.rst``: place-6, cts-3 and the gated banks' clock wires in global routing.
 - ``09_first_routed_pass.rst``: the routed pass with the overflow kept.
+- ``10_channel_shares.rst``: where route-1's overflow came from, and the channel shares and density that removed it.

@@ -1,5 +1,7 @@
 include = "signoff/ces_top.limits.toml"
 design = "design.json"
+# The flat layout has 90,000 cells on 7.7 mm2, so every tool gets three times its default time.
+patience = 3
 
 [vars]
 variant = "base"

@@ -55,15 +55,16 @@ proc size_of {inst} {
 }
 
 # BANDS
-# The height left by the three rows is shared out as 300 : 260 : 200 : 60
+# The height left by the three rows is shared out as 300 : 372 : 88 : 60
 # between the south band, channel 1, channel 2 and the north band. Channel 1
-# takes the write registers of two rows; the north band carries only wires.
+# carries most of the horizontal wiring along the die, and channel 2 only the
+# jitter read capture.
 set row_height [lindex [size_of $role(2,0)] 1]
 set spare [expr {$core_height - 3 * $row_height}]
 set share [expr {$spare / 820.0}]
 set row_bottom(1) [expr {$core_bottom + 300 * $share}]
-set row_bottom(2) [expr {$row_bottom(1) + $row_height + 260 * $share}]
-set row_bottom(3) [expr {$row_bottom(2) + $row_height + 200 * $share}]
+set row_bottom(2) [expr {$row_bottom(1) + $row_height + 372 * $share}]
+set row_bottom(3) [expr {$row_bottom(2) + $row_height + 88 * $share}]
 set orientation(1) MX
 set orientation(2) R0
 set orientation(3) MX
