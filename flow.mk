@@ -4,7 +4,7 @@ FLOW_RESULTS = $(CURDIR)/build/flow/results/sky130hd/ces_top/$(FLOW_VARIANT)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-picture flow-cts flow-grt flow-route flow-final \
-	flow-routed-picture flow-clean
+	flow-routed-picture flow-route-cleanup flow-clean
 
 build/cells/dont_use.mk: scripts/approved_cells.tcl
 	tclsh scripts/approved_cells.tcl build/cells
@@ -47,6 +47,14 @@ flow-grt: flow-cts
 
 flow-route: flow-grt
 	$(ORFS) route
+
+# Further detailed passes, with antenna rounds, on a routed database whose pass limit left violations. It writes
+# 5_2_route.odb again, so the flow's fill and finish stages then run on the result.
+CLEANUP_END_ITERATION ?= 20
+
+flow-route-cleanup:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup \
+	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION)
 
 flow-final: flow-route
 	$(ORFS) finish

@@ -79,3 +79,27 @@ grt-6 (variant ``r2r``) repeated grt-5 with repair at global routing. Repair fou
 endpoints and -1.19 ns, 71 of them clock-gate enables of the segmenter and playout (``u_state_gate``) and the rest
 flop inputs of playout and the ACR. The gates' clock pins arrive about 1.5 ns before their registers' (record 08),
 which costs the enable paths that much. That is the main timing class of this floorplan.
+
+Detailed routing of grt-6
+-------------------------
+
+grt-6 went on to detailed routing at 13 threads as a probe (24 passes set, stopped after three):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 122751.     (pass 0, 13:24)
+   [INFO DRT-0199]   Number of violations = 88238.      (pass 1)
+   [INFO DRT-0199]   Number of violations = 82991.      (pass 2, 13:44)
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Metal Spacing        0  10752      0   1645      0   3700    260
+   Short                0  56002      9   5670      0   4739    117
+
+met2 and met3 fell by half in two passes, and met1 shorts only from 66,017 to 56,002. We binned the global-routing
+guides (``route.guide``) in 200 um squares against each layer's raw tracks. In the south band and channel 1 between
+x = 600 and 2,400 um, met3 is 60 to 79% used and met1 40 to 49%, which on met1 leaves little beside the rails and the
+pin access. met2 is 30 to 47% used and met4 under 30%: the block is short of horizontal tracks, not of vertical ones.
+
+grt-8 (variant ``r3``) took the met1 and met2 adjustments to 0.45 and 0.35, as a flat sky130hd block with six SRAMs
+had used, to move wires off met1. After ten iterations it still had 16,309 tracks of overflow (against 657 for grt-7),
+8,078 of them on free horizontal edges, so it was stopped, and 0.6 / 0.45 / 0.2 / 0.15 (grt-9) was stopped with it.
+Both bands need more height, or the logic less horizontal wiring, before met1 can be relieved.

@@ -35,6 +35,8 @@ cts-4           07b0b60   clock tree repair   -0.095    -0.2       4           0
 grt-5           07b0b60   global route        --        --         --          --    1,777     --   5 iterations, no repair (record 10)
 grt-6           07b0b60   global route        -1.19     -83.0      320         --    1,777     --   5 iterations, repair (record 10)
 grt-7           07b0b60   global route        50 iterations, 3 tracks left (record 10)
+grt-8           07b0b60   global route        stopped, adjustments 0.45/0.35/0.1/0.1, 16,309 after 10 iterations (record 10)
+route-2         07b0b60   GDS, signoff        -3.47     -981.4     1,470       -0.016 1,777    3,459   3,508,561 (47%) (record 11)
 ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -49,3 +51,4 @@ Records:
 - ``08_wider_channel.rst``: place-6, cts-3 and the gated banks' clock wires in global routing.
 - ``09_first_routed_pass.rst``: the routed pass with the overflow kept.
 - ``10_channel_shares.rst``: where route-1's overflow came from, and the channel shares and density that removed it.
+- ``11_routed_pass.rst``: the first routed and streamed layout, and its whole sign-off run.
