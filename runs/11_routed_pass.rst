@@ -45,8 +45,31 @@ at every met5 strap and is not the figure that counts; ``signoff`` feeds it at t
 Sign-off and own checks
 -----------------------
 
-The full ``signoff run`` and ``make final-checks`` ran on this database. Their figures are in the README and in
-``signoff/pending``.
+``signoff run signoff/ces_top.toml -D variant=r2r -j 12`` ran whole in 79 minutes (DRC 79 of them):
+
+.. code-block:: text
+
+   SIGNOFF FAIL ces_top (not signed off): 11 passed; failed: rtl, placement, macros, grid, power, ir, corners,
+   parasitics, sdc, constrained, exceptions; open: routing, antenna, drc, lvs, slack, clocks, electrical, record
+
+Ten of the failed checks failed only because route-1's pending rows had nothing left under them. The figures:
+
+=============  ==================================================================================
+Check          route-2
+=============  ==================================================================================
+slack          setup -3.47 ns at ss on 1,470 endpoints (clock-gate enables first), hold -0.016 ns on 5
+electrical     3,194 slew misses at ss, worst 22.6 ns behind the unbuffered scan_en port
+clocks         clock slew up to 458 ps at tt (limit 150), port-register skew 0.552 ns (limit 0.5)
+ir             0.55% on VDD, 0.57% on VSS
+drc            1,096 markers in 11 rules
+lvs            156 shorts, 5,191 wires touching the 2 KB macros' inner met1
+rtl            27 registers of the reassembler differ, 3 undecided
+=============  ==================================================================================
+
+``make final-checks`` passes the scan flush (its planted break is caught), the four-state reset check, the slow
+corner's clock arrivals and the utilization. It fails on one ``buf_12`` from repair at global routing, off the
+approved list, and on four SRAM clk1 pins that arrive up to 0.062 ns after their first capture flop at the fast
+corner.
 
 What this pass leaves
 ---------------------
