@@ -69,7 +69,7 @@ flow-route-cleanup:
 
 # One round of slew, setup and hold repair on the routed database, timed on extracted parasitics, with the changed
 # nets routed again. It also writes 5_2_route.odb again.
-ECO_END_ITERATION ?= 3
+ECO_END_ITERATION ?= 10
 
 flow-route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \

@@ -146,6 +146,15 @@ for its run (332 leaves at 24 circuits). The 192 clock gates' test enables join 
 pins, and on route-2 the port still drove 308 loads across the die (22.6 ns of slew at ss), which the flow's port
 buffering passes by because ``scan_en`` is held by case analysis.
 
+That tree is built again after the clock tree by ``flow/scripts/scan_enable_tree.tcl``, since on route-4 its trunks
+reached 2.72 ns of slew at ss and its leaves 2.3 ns, and the flow's repair passes the nets by while ``scan_en`` is
+held constant. Every test-enable pin (10,445 flops and 2,880 clock gates) is collected below the root buffer and the
+old buffers are removed. A ``buf_4`` drives each cluster of at most 16 pins within 150 um (half perimeter), a
+``buf_8`` each cluster of at most 8 of those within 600 um, and then one ``buf_8`` each pair, up to a single one
+under the root; a load more than 800 um from its driver is reached through ``buf_8`` repeaters. On cts-6d that gave
+1,198 leaves and eleven levels with no slew or capacitance miss at ss on placement parasitics. ``post_cts.tcl`` then
+repairs slew and load with ``scan_en`` free, and the post-route ECO stage does the same.
+
 Clock tree
 ----------
 
@@ -158,6 +167,19 @@ parasitics, every SRAM clock pin arrives 0.01 to 0.53 ns ahead of its capture fl
 
 Each clock port drives one ``clkbuf_16`` placed beside its pin before the tree is built, and the tree starts at
 its output. On route-2 the ``clk_core`` pin drove the 1.7 mm wire to the tree's root alone, with 1.06 ns of slew at ss.
+The tree builder moves that buffer to the middle of the tree, so ``post_cts.tcl`` puts it back beside its pin and
+places one ``clkbuf_16`` repeater for every 600 um on the line to the tree's first buffers (three on ``clk_core``,
+one on ``pclk``).
+
+Gated banks. Synthesis gives each enable one clock gate, and its bank follows the data: on route-4 a segmenter bank
+of 48 flops spanned 983 x 337 um. The stock builder hung a two-level tree below each gate and then delayed the free
+registers by 1.7 ns to match, which left a mean arrival of 6.23 ns at ss, 2.3 ns of skew, 2,920 clock pins over
+150 ps of slew at tt and the reset input 0.79 ns short (``runs/13_routed_south_region.rst``).
+``flow/scripts/gate_clones.tcl`` (in ``pre_cts.tcl``) cuts each bank into clusters of at most 8 registers within
+150 um and gives each cluster a ``sdlclkp_4`` of its own beside it, with the gate's clock, enable and test enable
+(192 gates become 2,880). The tree builder then builds only the two port trees (``-clk_nets``), with the gates
+among their sinks, so each bank is clocked one gate after the tree's leaves. The steps that led there are in
+``runs/14_gate_clones.rst``.
 
 The tree builder moves each clock gate towards its bank, which can leave the gate's enable driver on a long wire.
 ``flow/scripts/post_cts.tcl`` runs ``repair_design`` on the new wires before the SDC is read again with

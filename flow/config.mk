@@ -80,6 +80,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder puts clock gates on a tree apart from the registers and, on its own, clusters them four at a time
+# over up to 1,366 um (route-4). With a gate beside each cluster of its bank (gate_clones.tcl) they are clustered as
+# the registers are: up to 16 within 60 um. Only the two port trees are built: below each gate its own small cluster
+# needs no tree, where the builder put two levels of buffers and then 408 delay buffers into the register tree to
+# match them (runs, record 14).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
+  -clk_nets {clk_core_port_tree pclk_port_tree}
 export FLOW_SDC_FILE := $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

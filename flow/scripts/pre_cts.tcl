@@ -40,3 +40,5 @@ foreach port {clk_core pclk} {
   $buffer setPlacementStatus PLACED
   puts "pre_cts: $port drives ${port}_port_buffer"
 }
+
+source [file join [file dirname [info script]] gate_clones.tcl]
