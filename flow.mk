@@ -75,7 +75,12 @@ flow-route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_END_ITERATION=$(ECO_END_ITERATION)
 
+# The ECO round runs once on each new detailed route (its stamp is older than the global route otherwise), and the
+# flow's fill and finish stages then run on its database.
+ECO_STAMP = $(FLOW_RESULTS)/5_2_route_eco.done
+
 flow-final: flow-route
+	if [ ! $(ECO_STAMP) -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then $(MAKE) flow-route-eco && touch $(ECO_STAMP); fi
 	$(ORFS) finish
 
 flow-routed-picture:

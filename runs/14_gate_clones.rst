@@ -69,3 +69,24 @@ The post-tree database of cts-6b had slews up to 11 ns at ss on the scan enable 
 enables, and 3.3 ns on the trunks. A ``repair_design`` run with ``scan_en`` free inserted 19 buffers and left the
 root net at 20 ns, so ``flow/scripts/scan_enable_tree.tcl`` builds the tree itself (``doc/floorplan.rst``). On
 cts-6d's database it gave 1,198 leaves and no slew or capacitance miss at ss.
+
+Global and detailed routing (grt-10, route-5)
+---------------------------------------------
+
+cts-6e went on with the committed flow (variant ``r5``, commit 116ca80). Global routing ended without overflow in
+its first pass (met1 30.7%, met2 26.7%, met3 20.8%, met4 7.3%), repair at global routing left setup at -0.045 ns on
+one endpoint and hold met with 3 hold buffers, and the antenna repair after it left no net over the ratio.
+
+Detailed routing on 11 threads reached zero violations in its tenth pass in 48 minutes; four antenna rounds added
+469, 89, 30 and 1 diodes, each followed by a detailed route back to zero, and ``check_antennas`` then found no net
+over the ratio. The whole route stage took 1 hour 25 minutes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 65660.     pass 0
+   [INFO DRT-0199]   Number of violations = 43474.     pass 1
+   [INFO DRT-0199]   Number of violations = 40266.     pass 2
+   [INFO DRT-0199]   Number of violations = 4531.      pass 3
+   [INFO DRT-0199]   Number of violations = 376.       pass 4
+   [INFO DRT-0199]   Number of violations = 0.         pass 9
+   [INFO ANT-0002] Found 0 net violations.

@@ -46,6 +46,11 @@ utilization of the core, or the cell count without taps.
    cts-5c          c9eb705   clock tree repair   stopped, -no_insertion_delay: reset input -0.688 ns, hold -1.66 ns (record 12)
    grt-9           c9eb705   global route        -0.446    --         --          --    0         --   22 iterations (record 12)
    route-4         c9eb705   GDS, signoff        -0.788    -16.2      112         -0.290 0        0    7,452,045 die, 184.3 mW (record 13)
+   cts-6a          c9eb705   clock tree          stopped in repair, 2,029 clones with stock subtrees, 408 delay buffers (record 14)
+   cts-6b          c9eb705   clock tree repair   0.001     --         0           0.050 --        --   port trees only, 924 clock pins over 150 ps at tt (record 14)
+   cts-6c          c9eb705   clock tree repair   -0.612    -0.6       1           0.050 --        --   root repeaters in reverse order (record 14)
+   cts-6d          c9eb705   clock tree repair   0.007     --         0           0.050 --        --   2,880 gates, 789 hold buffers, open gate clock pin (record 14)
+   cts-6e          c9eb705   clock tree repair   0.007     --         0           0.050 --        --   same as cts-6d with the open pin joined (record 14)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -63,3 +68,4 @@ Records:
 - ``11_routed_pass.rst``: the first routed and streamed layout, and its whole sign-off run.
 - ``12_south_logic_region.rst``: macros against the north edge, one logic region, the ABC scripts compared, and the tree.
 - ``13_routed_south_region.rst``: route-4, routed without violations, and its whole sign-off run.
+- ``14_gate_clones.rst``: clock gates cloned per cluster of their bank, and the scan enable tree built again.

@@ -79,6 +79,8 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 log_cmd global_route -start_incremental
 
+source [file join [file dirname [info script]] eco_clock_slew.tcl]
+
 # Repair estimates the nets that it touches from placement, and routed wires run longer, so it keeps a margin.
 # The flow's SDC is the func mode's, which holds scan_en at 0, and repair passes constant nets by: the scan enable
 # tree is repaired with scan_en free, and the case is set again after.
@@ -155,8 +157,10 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_
 log_cmd detailed_route {*}$arguments
 
 # ANTENNAS
+# The incremental global route ended with congestion on route-4's ECO (GRT-0115), and repair_antennas then stops
+# unless it is allowed (GRT-0232).
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   log_cmd detailed_route {*}$arguments
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
