@@ -234,4 +234,4 @@ Target                      Does
 ``make flow-picture``       a PNG of the placed design (KLayout)
 ==========================  ===============================================================
 
-Runs go under ``build/flow`` with ``FLOW_VARIANT`` (default ``base``) and four threads.
+Runs go under ``build/flow`` with ``FLOW_VARIANT`` (default ``base``) and eleven threads (``NUM_CORES`` in the configuration; the flow repeats exactly at a fixed count).

@@ -39,7 +39,8 @@ override export LIB_FILES := $(SLOW_LIB_FILES)
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # RUN
-export NUM_CORES ?= 4
+# Eleven threads, as in the routed runs of record 14: a run repeats exactly only at a fixed thread count.
+export NUM_CORES ?= 11
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
 
