@@ -66,8 +66,9 @@ Scan enable
 -----------
 
 The post-tree database of cts-6b had slews up to 11 ns at ss on the scan enable leaves that drive the clones' test
-enables, and 3.3 ns on the trunks. A ``repair_design`` run with ``scan_en`` free inserted 19 buffers and left the
-root net at 20 ns, so ``flow/scripts/scan_enable_tree.tcl`` builds the tree itself (``doc/floorplan.rst``). On
+enables, and 3.3 ns on the trunks. A first trial tree of only two levels left its 264 upper buffers hanging on the
+root net, which then read 20 ns of slew at ss (placement parasitics), so ``flow/scripts/scan_enable_tree.tcl``
+builds the whole tree, leaves, pairing levels and repeaters, down from one root buffer (``doc/floorplan.rst``). On
 cts-6d's database it gave 1,198 leaves and no slew or capacitance miss at ss.
 
 Global and detailed routing (grt-10, route-5)

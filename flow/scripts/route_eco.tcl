@@ -80,6 +80,7 @@ est::set_parasitics_src placement
 log_cmd global_route -start_incremental
 
 source [file join [file dirname [info script]] eco_clock_slew.tcl]
+source [file join [file dirname [info script]] eco_sram_clocks.tcl]
 
 # Repair estimates the nets that it touches from placement, and routed wires run longer, so it keeps a margin.
 # The flow's SDC is the func mode's, which holds scan_en at 0, and repair passes constant nets by: the scan enable
