@@ -67,20 +67,30 @@ flow-route-cleanup:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup \
 	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION)
 
-# One round of slew, setup and hold repair on the routed database, timed on extracted parasitics, with the changed
-# nets routed again. It also writes 5_2_route.odb again.
+# One round of slew, setup and hold repair on the routed database, timed on parasitics extracted as sign-off extracts
+# them, with the changed nets routed again. It also writes 5_2_route.odb again.
 ECO_END_ITERATION ?= 10
+ECO_ROUND ?= 1
 
 flow-route-eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	    ECO_END_ITERATION=$(ECO_END_ITERATION)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(ECO_ROUND) \
+	    ECO_END_ITERATION=$(ECO_END_ITERATION) ECO_ROUND=$(ECO_ROUND)
 
-# The ECO round runs once on each new detailed route (its stamp is older than the global route otherwise), and the
-# flow's fill and finish stages then run on its database.
-ECO_STAMP = $(FLOW_RESULTS)/5_2_route_eco.done
+# Two ECO rounds run on each new detailed route: the second repairs what the first left once its own changes are
+# routed and extracted. A round runs again when its stamp is older than the global route or than the round before
+# it. The flow's fill and finish stages then run on the result.
+ECO_ROUNDS = 1 2
 
 flow-final: flow-route
-	if [ ! $(ECO_STAMP) -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then $(MAKE) flow-route-eco && touch $(ECO_STAMP); fi
+	previous=$(FLOW_RESULTS)/5_1_grt.odb; \
+	for round in $(ECO_ROUNDS); do \
+	  stamp=$(FLOW_RESULTS)/5_2_route_eco$$round.done; \
+	  if [ ! $$stamp -nt $$previous ]; then \
+	    $(MAKE) flow-route-eco ECO_ROUND=$$round || exit 1; \
+	    touch $$stamp; \
+	  fi; \
+	  previous=$$stamp; \
+	done
 	$(ORFS) finish
 
 flow-routed-picture:

@@ -67,6 +67,7 @@ foreach port {clk_core pclk} {
 }
 
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] sram_branches.tcl]
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 

@@ -9,32 +9,31 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # EXTRACTION
 # extract_parasitics rewrites the wires of the database that it reads, and the router then stops on non-orthogonal
 # segments (DRT-1010). Each extraction therefore runs in an openroad process of its own on a written database, and
-# this session only reads the SPEF. The platform's rules hold a single model, so both corners read the same file.
+# this session only reads the SPEF. Each corner is extracted as sign-off extracts it, by the hand-off's script
+# (scripts/handoff/spef.tcl: the kit's cut resistances, the kit's max rules at ss and min rules at ff). The first
+# round on route-6 extracted both corners with the platform's single model and read setup -0.366 ns on 147
+# endpoints after repair, where sign-off read -0.636 ns on 592.
+set eco_round $::env(ECO_ROUND)
+set spef_script [file normalize [file join [file dirname [info script]] ../../scripts/handoff/spef.tcl]]
 proc read_extracted {odb stage} {
-  set spef $::env(OBJECTS_DIR)/5_2_route_eco_$stage.spef
-  set commands [string map [list @ODB@ $odb @RULES@ $::env(RCX_RULES) @SPEF@ $spef] {
-    if {[catch {
-      read_db @ODB@
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file @RULES@
-      write_spef @SPEF@
-    } message]} {
-      puts $message
-      exit 1
-    }
-  }]
-  file delete $spef
-  set start [clock seconds]
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) << $commands >@ stdout 2>@ stderr
-  puts "route_eco: $stage extraction took [expr {[clock seconds] - $start}] seconds"
-  foreach corner $::env(CORNERS) {
+  global eco_round spef_script
+  foreach corner $::env(CORNERS) rules {max min} {
+    set spef $::env(OBJECTS_DIR)/5_2_route_eco${eco_round}_${stage}_$corner.spef
+    file delete $spef
+    set start [clock seconds]
+    set ::env(DATABASE) $odb
+    set ::env(RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    set ::env(OUTPUT) $spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $spef_script >@ stdout 2>@ stderr
+    if {![file exists $spef]} { error "route_eco: no SPEF written for $corner" }
+    puts "route_eco: $stage extraction at $corner ($rules rules) took [expr {[clock seconds] - $start}] seconds"
     log_cmd read_spef -corner $corner $spef
   }
 }
 
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
-    set report [open $::env(REPORTS_DIR)/5_2_route_eco_${stage}_$corner.rpt w]
+    set report [open $::env(REPORTS_DIR)/5_2_route_eco${::eco_round}_${stage}_$corner.rpt w]
     set counts {}
     foreach check {-max_delay -min_delay -max_slew -max_capacitance} {
       sta::redirect_string_begin
@@ -45,8 +44,8 @@ proc report_corners {stage} {
     }
     close $report
     lassign $counts setup_count hold_count slew_count cap_count
-    puts [format "route_eco %s %s: setup %.3f ns, TNS %.2f ns, %d endpoints; hold %.3f ns, TNS %.3f ns,\
-      %d endpoints; %d slew, %d capacitance" $stage $corner \
+    puts [format "route_eco round %d %s %s: setup %.3f ns, TNS %.2f ns, %d endpoints; hold %.3f ns, TNS %.3f ns,\
+      %d endpoints; %d slew, %d capacitance" $::eco_round $stage $corner \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] $setup_count \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min] $hold_count \
       $slew_count $cap_count]
@@ -80,13 +79,14 @@ est::set_parasitics_src placement
 log_cmd global_route -start_incremental
 
 source [file join [file dirname [info script]] eco_clock_slew.tcl]
-source [file join [file dirname [info script]] eco_sram_clocks.tcl]
 
-# Repair estimates the nets that it touches from placement, and routed wires run longer, so it keeps a margin.
+# Every net that repair does not touch keeps its extracted wires here, so repair takes no margin: with the margins of
+# the placement stages (30% slew, 20% capacitance) the first round on route-6 resized 380 cells and rerouted 2,805
+# nets, and one of them was guided across the packing macro's obstructions (66 markers left).
 # The flow's SDC is the func mode's, which holds scan_en at 0, and repair passes constant nets by: the scan enable
 # tree is repaired with scan_en free, and the case is set again after.
 unset_case_analysis [get_ports scan_en]
-log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+log_cmd repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 # Buffer removal stopped in the router on this database (GRT-0703, no segment at the pin), so it is skipped.
 log_cmd repair_timing -setup -skip_buffer_removal -verbose
@@ -150,10 +150,10 @@ puts "route_eco: [dict size $changed] nets changed, wires removed from $destroye
 # The routed design kept global-route overflow, so the incremental call must allow it too (GRT-0116). It gets five
 # overflow iterations, as the flow's own incremental calls do.
 log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco${eco_round}.rpt
 
 # DETAILED ROUTING
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco${eco_round}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco${eco_round}.log \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
 log_cmd detailed_route {*}$arguments
 
@@ -164,11 +164,11 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas -allow_congestion
   log_cmd detailed_route {*}$arguments
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco${eco_round}.log
 puts "route_eco: [drt::detailed_route_num_drvs] routing violations"
 
 if {![design_is_routed]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco-failed.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco${eco_round}-failed.odb
   error "design has unrouted nets"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,4 +1,4 @@
-# SRAM CLOCK PINS IN THE ECO ROUND
+# SRAM CLOCK BRANCHES
 # Read data leaves a macro after the falling edge and is taken at the next rising edge, so each macro must be clocked
 # no later than its first capture flop (scripts/clock_arrivals.tcl checks it at ss and ff). sram_clocks.tcl puts each
 # SRAM clock pin on the net one buffer ahead of its earliest capture flop, but the macros' clock pins lie 1 to 2 mm
@@ -6,11 +6,13 @@
 # packing pair's clocks hung on the far end of one leaf-level net, 0.30 ns after their first capture flop at ss and
 # 0.23 ns after at ff, and that net's own flops arrived 0.7 ns after the rest of the tree.
 #
-# Each SRAM clock pin therefore gets a branch of its own: a tap buffer beside a tree buffer, a clkbuf_16 repeater for
-# every 600 um of distance, and a clkbuf_16 beside the pin. The tree net that feeds the tap is the first one up from
-# the pin's present net whose estimated arrival at the pin is at least sram_clock_margin ahead of the macro's first
-# capture flop, with 0.45 ns for each repeated segment and 0.25 ns for the pin's buffer at ss (the root repeaters'
-# figures in record 14). A macro's write port takes the same feed as its read port.
+# Each SRAM clock pin therefore gets a branch of its own, built after the tree and before its repair
+# (post_cts.tcl): a tap buffer beside a tree buffer, a clkbuf_16 repeater for every 600 um of distance, and a
+# clkbuf_16 beside the pin. The tree net that feeds the tap is the first one up from the pin's present net whose
+# estimated arrival at the pin is at least sram_clock_margin ahead of the macro's first capture flop, with 0.45 ns for
+# each repeated segment and 0.25 ns for the pin's buffer at ss (the root repeaters' figures in record 14). A macro's
+# write port takes the same feed as its read port. Arrivals are read on placement parasitics.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set sram_clock_margin 0.25
@@ -58,7 +60,7 @@ foreach inst [$block getInsts] {
     set first [sram_first_capture $block $wrapper $port]
     if {$first ne ""} { dict set targets clk$port $first }
   }
-  if {![dict exists $targets clk1]} { error "eco_sram_clocks: $wrapper has no capture flop on its read port" }
+  if {![dict exists $targets clk1]} { error "sram_branches: $wrapper has no capture flop on its read port" }
   if {![dict exists $targets clk0]} { dict set targets clk0 [dict get $targets clk1] }
 
   foreach mterm {clk1 clk0} {
@@ -87,7 +89,7 @@ foreach inst [$block getInsts] {
         if {$estimate <= $target - $sram_clock_margin} break
         set net [clock_source $net]
       }
-      if {$feed eq ""} { error "eco_sram_clocks: $wrapper/$mterm has no clock buffer above it" }
+      if {$feed eq ""} { error "sram_branches: $wrapper/$mterm has no clock buffer above it" }
       if {$mterm eq "clk1"} { set read_feed $feed }
     }
     lassign $feed source x y segments estimate
@@ -95,15 +97,15 @@ foreach inst [$block getInsts] {
     set net $source
     for {set index 0} {$index < $segments} {incr index} {
       set fraction [expr {double($index) / $segments}]
-      set net [sram_new_buffer $block eco_sram_${name}_${mterm}_$index $net \
+      set net [sram_new_buffer $block sram_branch_${name}_${mterm}_$index $net \
         [expr {$x + $fraction * ($pin_x - $x)}] [expr {$y + $fraction * ($pin_y - $y)}]]
     }
-    set net [sram_new_buffer $block eco_sram_${name}_${mterm}_pin $net $pin_x $pin_y]
+    set net [sram_new_buffer $block sram_branch_${name}_${mterm}_pin $net $pin_x $pin_y]
     $iterm disconnect
     $iterm connect $net
-    puts [format "route_eco: %s/%s from %s to a branch of %d buffers on %s, estimated %.3f ns against its first\
+    puts [format "sram_branches: %s/%s from %s to a branch of %d buffers on %s, estimated %.3f ns against its first\
       capture flop at %.3f ns" $wrapper $mterm [$old getName] [expr {$segments + 1}] [$source getName] $estimate $target]
     incr count
   }
 }
-puts "route_eco: $count SRAM clock pins on branches of their own"
+puts "sram_branches: $count SRAM clock pins on branches of their own"
