@@ -165,6 +165,18 @@ tree is built, and ``flow/scripts/sram_clocks.tcl`` joins each pin afterwards to
 clocks the earliest of its capture flops (a write-only port follows its macro's read port). On cts-3, with placement
 parasitics, every SRAM clock pin arrives 0.01 to 0.53 ns ahead of its capture flops (``scripts/clock_arrivals.tcl``).
 
+On the later floorplan with the macros against the north edge, that net's buffer stands among the capture flops in
+the logic region while the macros' clock pins lie 1 to 2 mm north of it. On route-6's global route (placement
+parasitics) the packing pair's read clocks hung on the far end of one leaf-level net, 0.30 ns after their first
+capture flop at ss and 0.23 ns after at ff, and three jitter macros were up to 0.008 ns late at ff.
+``flow/scripts/sram_branches.tcl`` (in ``post_cts.tcl``, after ``sram_clocks.tcl``) therefore gives each SRAM clock
+pin a branch of its own: a tap ``clkbuf_16`` beside a tree buffer, a ``clkbuf_16`` repeater for each 600 um and a
+``clkbuf_16`` beside the pin. The feeding tree net is the first one up from the pin's net whose estimated arrival (0.45 ns for each segment and
+0.25 ns for the pin's buffer at ss) is at least 0.25 ns ahead of the macro's first capture flop; a write-only port
+takes its read port's feed. Tried on that global route, every SRAM clock pin then arrived 0.19 to 0.99 ns ahead of
+its first capture flop at ss and 0.08 to 0.40 ns ahead at ff, and, with the macro loads gone from the leaf nets, the
+port registers' skew fell from up to 0.78 ns to 0.14 to 0.30 ns at ss.
+
 Each clock port drives one ``clkbuf_16`` placed beside its pin before the tree is built, and the tree starts at
 its output. On route-2 the ``clk_core`` pin drove the 1.7 mm wire to the tree's root alone, with 1.06 ns of slew at ss.
 The tree builder moves that buffer to the middle of the tree, so ``post_cts.tcl`` puts it back beside its pin and
