@@ -7,6 +7,8 @@
 # route-6's first ECO round placed, delayed its registers by one buffer and left a port register 0.88 ns after the
 # mean at ss (port-register skew limit 0.5 ns).
 set clock_slew_limit 0.22
+# Names carry the round, since a second round on route-7 stopped on the first round's names.
+set split_prefix eco${::eco_round}_clock_split
 set slow_nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {![regexp {__s?dfx} [get_property [$pin instance] ref_name]]} continue
@@ -54,8 +56,8 @@ dict for {name net} $slow_nets {
   }
   set cx [expr {[::tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved])}]
   set cy [expr {[::tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved])}]
-  set copy [odb::dbInst_create $block [$source getMaster] eco_clock_split_$split]
-  set copy_net [odb::dbNet_create $block eco_clock_split_net_$split]
+  set copy [odb::dbInst_create $block [$source getMaster] ${split_prefix}_$split]
+  set copy_net [odb::dbNet_create $block ${split_prefix}_net_$split]
   $copy_net setSigType CLOCK
   foreach iterm [$source getITerms] {
     set input [$iterm getNet]
@@ -71,7 +73,7 @@ dict for {name net} $slow_nets {
   $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
   $copy setPlacementStatus PLACED
   puts "eco_clock_slew: clock net $name ([llength $loads] loads, [[$source getMaster] getName]) split, [llength $moved]\
-    loads to eco_clock_split_$split"
+    loads to ${split_prefix}_$split"
   incr split
 }
 puts "eco_clock_slew: [dict size $slow_nets] clock nets over $clock_slew_limit ns of slew at ss, $split split"
