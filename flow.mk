@@ -76,10 +76,11 @@ flow-route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(ECO_ROUND) \
 	    ECO_END_ITERATION=$(ECO_END_ITERATION) ECO_ROUND=$(ECO_ROUND)
 
-# Two ECO rounds run on each new detailed route: the second repairs what the first left once its own changes are
-# routed and extracted. A round runs again when its stamp is older than the global route or than the round before
-# it. The flow's fill and finish stages then run on the result.
-ECO_ROUNDS = 1 2
+# Three ECO rounds run on each new detailed route: each repairs what the one before left once its own changes are
+# routed and extracted (route-7: setup -0.742, -0.241 and -0.033 ns at ss before rounds 1, 2 and 3). A round runs
+# again when its stamp is older than the global route or than the round before it. The flow's fill and finish stages
+# then run on the result.
+ECO_ROUNDS = 1 2 3
 
 flow-final: flow-route
 	previous=$(FLOW_RESULTS)/5_1_grt.odb; \

@@ -88,6 +88,7 @@ source [file join [file dirname [info script]] eco_clock_slew.tcl]
 unset_case_analysis [get_ports scan_en]
 log_cmd repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
+source [file join [file dirname [info script]] eco_slow_drivers.tcl]
 # Buffer removal stopped in the router on this database (GRT-0703, no segment at the pin), so it is skipped.
 log_cmd repair_timing -setup -skip_buffer_removal -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
