@@ -55,7 +55,8 @@ clock-arrivals:
 	done; \
 	exit $$status
 
-# One SRAM clock pin behind four extra buffers must fail.
+# One SRAM clock pin behind twelve extra buffers must fail. Four were enough until the SRAM clock branches
+# (route-7): the faulted pin then still arrived 0.34 ns ahead of its first capture flop at ss.
 clock-arrivals-fault:
 	mkdir -p build/clock_arrivals
 	! FAULT=1 CORNER=slow MODE=func DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) \

@@ -1,5 +1,5 @@
 # openroad -no_init -exit scripts/clock_arrivals.tcl, with DATABASE, SPEF, CORNER (slow or fast) and MODE (func or
-# shift) in the environment (SPEF=placement for an unrouted database); FAULT=1 delays one SRAM clock pin by four buffers and must fail
+# shift) in the environment (SPEF=placement for an unrouted database); FAULT=1 delays one SRAM clock pin by twelve buffers and must fail
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set stdcells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -23,15 +23,15 @@ set block [ord::get_db_block]
 set failures {}
 
 # FAULT
-# Four buffers ahead of the first SRAM clock pin stand for a tree that clocks the macro late.
+# Twelve buffers ahead of the first SRAM clock pin stand for a tree that clocks the macro late.
 if {[info exists ::env(FAULT)] && $::env(FAULT)} {
   set pin [lindex [get_pins -hierarchical */u_macro/clk1] 0]
-  for {set count 0} {$count < 4} {incr count} {
+  for {set count 0} {$count < 12} {incr count} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins $pin -buffer_name fault_delay_$count \
       -net_name fault_clock_$count
   }
   estimate_parasitics -placement
-  puts "fault: four buffers ahead of [get_full_name $pin]"
+  puts "fault: twelve buffers ahead of [get_full_name $pin]"
 }
 
 proc arrivals {pins} {
