@@ -211,6 +211,15 @@ parasitics. Antennas are repaired after global routing with a ratio margin of 30
 ends without overflow after 22 iterations, with met1 31.5% and met3 20.0% used (grt-9,
 ``runs/12_south_logic_region.rst``).
 
+Post-route ECO. ``make flow-final`` runs two rounds of ``flow/scripts/route_eco.tcl`` on each new detailed route
+before fill and finish. A round extracts the routed database as sign-off does (``scripts/handoff/spef.tcl``: the
+kit's cut resistances, max rules at ss and min rules at ff, each corner in a process of its own), splits every clock
+net with a register clock pin over 0.22 ns of slew at ss between its driver and a copy of it
+(``flow/scripts/eco_clock_slew.tcl``), repairs slew, capacitance and fanout with ``scan_en`` free, then setup and hold
+at both corners, and legalizes with every unchanged cell locked. The nets of changed cells lose their wires and are
+routed again incrementally (global, then detailed, then antenna rounds), and the round reports both corners on a new
+extraction. The causes that shaped it are in ``runs/15_clean_sign_off.rst``.
+
 Checks
 ------
 

@@ -51,6 +51,13 @@ utilization of the core, or the cell count without taps.
    cts-6c          c9eb705   clock tree repair   -0.612    -0.6       1           0.050 --        --   root repeaters in reverse order (record 14)
    cts-6d          c9eb705   clock tree repair   0.007     --         0           0.050 --        --   2,880 gates, 789 hold buffers, open gate clock pin (record 14)
    cts-6e          c9eb705   clock tree repair   0.007     --         0           0.050 --        --   same as cts-6d with the open pin joined (record 14)
+   grt-10          c9eb705   global route        -0.045    --         1           0.053 0         --   met1 30.7%, met3 20.8%, 3 hold buffers (record 14)
+   route-5         c9eb705   detailed route      --        --         --          --    0         0    antennas 0; ECO and sign-off not finished (record 14)
+   route-6         c9eb705   GDS, signoff        -0.636    -123.7     592         -0.013 0        21   clean clone, one ECO round; SIGNOFF FAIL (record 15)
+   cts-7           c9eb705   clock tree repair   0.012     --         0           0.050 --        --   SRAM clock branches, 861 hold buffers (record 15)
+   grt-11          c9eb705   global route        0.001     --         0           0.051 0         --   met1 30.8%, met3 20.8% (record 15)
+   route-7         c9eb705   GDS, signoff        -0.033    -0.16      9           0.045 0         0    two ECO rounds; SIGNOFF OPEN (record 15)
+   route-7e        c9eb705   GDS, signoff        0.006     --         0           0.047 0         0    third ECO round; SIGNOFF FAIL on a stale row (record 15)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -69,3 +76,4 @@ Records:
 - ``12_south_logic_region.rst``: macros against the north edge, one logic region, the ABC scripts compared, and the tree.
 - ``13_routed_south_region.rst``: route-4, routed without violations, and its whole sign-off run.
 - ``14_gate_clones.rst``: clock gates cloned per cluster of their bank, and the scan enable tree built again.
+- ``15_clean_sign_off.rst``: route-6 and route-7, ``make signoff`` from a clean clone with the post-route ECO stage.

@@ -9,15 +9,18 @@ at 77.76 MHz, with ten SRAM macros.
 
 ![Routed layout](doc/images/ces_top_routed.png)
 
-The picture is the routed layout of run route-4 (variant `c24a`), drawn by `make flow-routed-picture`
+The picture is the routed layout of run route-7e, drawn by `make flow-routed-picture`
 (`scripts/layout_picture.py`): the eight 2 KB memories in two rows against the north edge, the two 1 KB memories at
 the east end of the logic region, and the logic's wiring along the south edge.
 
-The block is **not signed off**. The figures below come from run route-4: RTL c9eb705 (RTL freeze, CIRCUITS = 24),
-the flow settings of commit 48a9a87, routed to zero violations and streamed, and one whole
-`signoff run signoff/ces_top.toml -D variant=c24a` on it, verdict SIGNOFF FAIL (`runs/13_routed_south_region.rst`).
-Every miss is in `signoff/pending` with its figure. `make signoff` from a clean checkout and the release run
-(`signoff run --release`) have not been made, so no release is declared.
+The block is **not signed off**. The figures below come from the whole sign-off run on route-7e
+(`runs/15_clean_sign_off.rst`): RTL c9eb705 (RTL freeze, CIRCUITS = 24), built by `make signoff` in a clean clone of
+5cdca74 whose post-route ECO stage took the scripts of de00f3e and f3df2d5 for its first two rounds, and a third ECO
+round with the scripts of 4ae60a3 (`make flow-final`, which runs it, then fill and finish). The committed flow
+(4ae60a3 and later) runs all three rounds with the slow-driver step that only the third round had here. Verdict:
+SIGNOFF FAIL, with 25 checks passed; its one failed check, slack, failed only because route-4's pending row
+for it had nothing left under it (the row is removed), and clocks, electrical and record are open. Every miss is in
+`signoff/pending` with its figure and cause.
 
 What is closed:
 
@@ -29,32 +32,32 @@ What is closed:
   mutants (28 of 30, 18 of 20) at 24 circuits. The four surviving mutants have SBY proofs (`make formal`,
   specification, Mutant proofs). Two Murphi models of the ordering and replay rules (`make model`).
 - Floorplan: one logic region along the south edge, with the macros against the north edge. Global routing ends
-  without overflow and detailed routing without violations; antennas are repaired after detailed routing
-  (`runs/12_south_logic_region.rst`, `runs/13_routed_south_region.rst`).
-- In route-4's run, `signoff` passes lock, design, size, bench, structure, equiv, rtl, crossings, coverage,
-  mutants, gatesim, placement, routing, grid, macros, power, parasitics, corners, exceptions, constrained, sdc, ir
-  and goals. Every measured item of antenna, drc and lvs passes too: those checks failed only because route-2's
-  pending rows had no miss left under them, and the rows are removed. rtl passes since synthesis keeps the RTL's
-  state encodings.
-- Own checks on the final layout (`make final-checks`): every instance on the approved list, scan flush through all
-  eight chains with its planted break caught, the four-state reset check, and starting utilization with its bad case.
-- Hand-off views built from route-4 and loaded by their tools (`make handoff`).
+  without overflow and detailed routing without violations; antennas are repaired after detailed routing.
+- Clock tree: a clock gate per cluster of at most 8 registers of its bank (2,880 gates), only the port trees built,
+  the port buffers back beside their pins with repeaters, the scan enable tree built again after the tree, and each
+  SRAM clock pin on a repeated branch of its own (`doc/floorplan.rst`, Clock tree; records 14 and 15).
+- Post-route ECO: three scripted rounds in `make flow-final`, each timed on parasitics extracted as sign-off
+  extracts them (setup at ss -0.742, -0.241 and -0.033 ns before rounds 1 to 3, +0.006 ns after).
+- In route-7e's run, `signoff` passes design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions
+  and goals. Setup and hold pass at every corner and mode (setup +0.006 ns at ss, hold +0.047 ns at ff, on
+  parasitics extracted with the kit's rules and 5% OCV), and clock slew passes (131 ps at tt against 150).
+- Own checks on the final layout (`make final-checks`): every instance on the approved list, the scan flush through
+  all eight chains with its planted break caught, the four-state reset check, every SRAM clock pin ahead of its first capture flop at ss and ff in both modes with
+  its planted fault caught, and starting utilization with its bad case (route-7e).
+- Hand-off views built from route-7e and loaded by their tools (`make handoff`).
 
-What is open, in order of cost to close:
+What is open:
 
-- Clock tree. The segmenter's gated banks still spread about 1,060 x 290 um, because each bit follows its own read
-  multiplexer across the circuits, so their subtrees are deep and the tree builder delays the register tree to match
-  (latency 5.0 to 7.4 ns at ss). From this follow the reset input's setup miss (-0.788 ns: its half-period budget
-  counts from the 6.23 ns mean arrival), clock slew up to 270 ps at tt on 2,920 clock pins (limit 150),
-  port-register skew 0.638 ns on 13 registers (limit 0.5), and hold misses of -0.290 ns at ss on 48 endpoints.
-- Electrical: 1,303 slew misses at ss on the scan enable trunks (2.72 ns worst) and 52 capacitance misses; the
-  scan_out ports and scan_in[7] have no port buffer.
-- The post-route ECO stage (`make flow-route-eco`) is written but has not run to the end on any database, so it is
-  not in `make flow-final`.
-- Own check: SRAM read clocks arrive up to 0.32 ns after their first capture flop at ss.
-- CI time: the flow now stops at global placement and the three parts run side by side. `.ci/run` from a clean clone
-  took 24.5 minutes on this machine (commit ae5a488), against the 20 aimed at; global placement is
-  19 of them.
+- Electrical (`signoff/pending`): 5 `dout` pins of the two 1 KB macros over their 27.56 fF limit at ss (worst
+  82.97 fF), each with its first load 102 to 113 um away on the routed database, and 1.58 ns of slew at ss (limit
+  1.5) on `din0[19]` of two jitter macros, driven by one `sdfxtp_4`. The ECO rounds' `repair_design` leaves both.
+- Clocks (`signoff/pending`): port-register skew 0.516 ns at ss (limit 0.5) on 8 of 550 port registers, the read-data
+  capture flops of `g_jitter[0].u_hi`, clocked at 5.65 ns against the 5.13 ns mean.
+- Record: no signed-off run, so `runs/signoff.csv` has no row.
+- Release: `make signoff` ran from a clean clone (route-7, record 15), but the committed flow's three ECO rounds with
+  the slow-driver step in each have not yet run as one `make signoff`; route-7e took its third round separately.
+- CI time: `.ci/run` from a clean clone took 24.5 minutes at ae5a488, against the 20 aimed at; not measured again.
 
 Known weaknesses, found by tests, proofs or reasoning and left as they are:
 
@@ -68,26 +71,41 @@ Known weaknesses, found by tests, proofs or reasoning and left as they are:
   of the RTL simulates Yosys's elaboration of those modules and says so on every run.
 - The SDC sets no clock-path slew limit, so no clock-slew script of our own is written; `signoff` measures clock slew
   against its own limit.
+- The gated banks' tree (`clk_core_port_tree`, gates among its sinks) reaches its registers about 1.1 ns before the
+  free registers' tree at ss (route-6: 4.49 against 5.65 ns on the worst path), and the tree builder does not
+  balance the two; the repair stages absorb it on the paths between them.
+- The tree builder has left the clock pin of the same clone gate unconnected on every run so far (cts-6d to
+  route-7); `post_cts.tcl` joins it to the nearest gate's clock net.
+- The routed databases fail the placement check with padding (on route-4, two tie cells whose one-site padding is
+  short); the ECO rounds then check placement without padding, which passes, and routing and DRC pass.
+
+## Release
+
+No release is declared. Release 1.0 needs SIGNOFF PASS, and the release run
+(`signoff run signoff/ces_top.toml --release`) has not been made at this commit.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Circuits | 32 planned, 24 to 40 accepted | 24 (legal range 24 to 32, 23 and 33 refused at elaboration) | `make check-size` |
-| Cells | about 38,000 | 60,098 at synthesis, planned size corrected | place-8 |
-| Approved cell list | every instance on it | all 634,012 instances of the final database | route-4, `make final-cells` |
-| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | -0.788 ns, 112 endpoints (reset input worst), extracted parasitics | route-4, signoff |
-| pclk | 50 MHz | no failing pclk setup path | route-4, signoff |
-| Hold (ss and ff) | no violation | -0.290 ns at ss on 48 endpoints, -0.093 ns at ff | route-4, signoff |
-| Scan shift | 20 MHz, eight chains | flush passes through all eight chains on the final netlist | route-4 |
+| Cells | about 38,000 | 60,098 at synthesis, planned size corrected (sign-off counts 60,088) | place-8; route-7e |
+| Approved cell list | every instance on it | all 632,017 instances of the final database | route-7e, `make final-cells` |
+| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | setup +0.006 ns at ss, no failing endpoint, extracted parasitics | route-7e, signoff |
+| pclk | 50 MHz | no failing pclk setup path | route-7e, signoff |
+| Hold (ss and ff) | no violation | +0.297 ns at ss, +0.047 ns at ff | route-7e, signoff |
+| Scan shift | 20 MHz, eight chains | flush passes through all eight chains on the final netlist; shift setup +7.05 ns at ss | route-7e |
 | Egress throughput | 100% of beats accepted | 100 | bench workload |
 | ACR updates | 100% of accepted packets | 100 | bench workload |
 | ACR update bound | 8 cycles from the header | last write at edge 8, RTL assertion | bench |
-| Outline | about 1.6:1, 45% start | core 3,397.10 x 2,124.32 um (1.60:1), 44.82% at the start | place-8 |
+| Outline | about 1.6:1, 45% start | core 3,397.10 x 2,124.32 um (1.60:1), 44.82% at the start | route-7e, `make utilization` |
 | Signal layers | met1 to met4 | MAX_ROUTING_LAYER met4, checked by the floorplan check | place-8 |
-| Static IR drop | 3% per rail | 0.55% on VDD, 0.56% on VSS at 184.3 mW, grid fed at the met5 strap ends (estimate: SRAM power from the limits' 10 mW) | route-4, signoff |
-| DRC and LVS | clean | clean (the checks failed only on route-2's stale pending rows, now removed) | route-4, signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, clocks and electrical open; antenna, drc and lvs failed only on stale pending rows; record open | route-4, signoff |
+| Clock slew | 150 ps at tt (sign-off) | 131 ps at tt | route-7e, signoff |
+| Port-register skew | 0.5 ns | 0.516 ns at ss on 8 of 550 port registers (open) | route-7e, signoff |
+| Slew and capacitance | Liberty's and the SDC's limits | 2 slew and 5 capacitance misses at ss on SRAM pins (open) | route-7e, signoff |
+| Static IR drop | 3% per rail | 0.56% on VDD, 0.57% on VSS at 202.6 mW, grid fed at the met5 strap ends (estimate: SRAM power from the limits' 10 mW) | route-7e, signoff |
+| DRC and LVS | clean | clean, no router marker | route-7e, signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack failed only on a stale pending row; clocks, electrical and record open | route-7e, signoff |
 
 ## Using the repository
 
@@ -98,8 +116,8 @@ Known weaknesses, found by tests, proofs or reasoning and left as they are:
 | `make formal` | the SBY proofs of the surviving mutants |
 | `make model` | the two Murphi protocol models (installs rumur; outside CI) |
 | `make flow-place` | synthesis, floorplan, macro and pin placement, power grid, scan, global and detailed placement |
-| `make flow-final` | the flow on to the clock tree, routing, fill and GDS |
-| `make flow-route-eco` | one ECO round of repair on the routed database (not yet part of `flow-final`) |
+| `make flow-final` | the flow on to the clock tree, routing, three post-route ECO rounds, fill and GDS |
+| `make flow-route-eco ECO_ROUND=n` | one post-route ECO round on the routed database (`flow-final` runs rounds 1 to 3) |
 | `make signoff` | rebuilds the design to GDS, then runs the full `signoff` command and the own checks of the final layout (`make final-checks`); it fails where any of them fails |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff` and loads each in its tool |
 
@@ -119,7 +137,7 @@ installed `signoff` command, configured in `signoff/ces_top.toml` with the locke
 | `tb/`, `model/` | testbench, reference model, SRAM simulation models, Murphi models |
 | `formal/` | SBY proofs of the surviving mutants |
 | `sdc/` | constraints by clock and interface, modes `func` and `shift` |
-| `flow/` | ORFS configuration, floorplan, pin order, power grid, scan, placement, clock tree, routing and ECO hooks |
+| `flow/` | ORFS configuration, floorplan, pin order, power grid, scan, placement, clock tree, routing and ECO scripts |
 | `scripts/` | approved cell list and its check, SRAM run-time views, four-state check, scan flush, floorplan check, clock arrivals, utilization, layout picture, hand-off views |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, constraints, floorplan, integration, protocol models |
