@@ -171,11 +171,11 @@ parasitics) the packing pair's read clocks hung on the far end of one leaf-level
 capture flop at ss and 0.23 ns after at ff, and three jitter macros were up to 0.008 ns late at ff.
 ``flow/scripts/sram_branches.tcl`` (in ``post_cts.tcl``, after ``sram_clocks.tcl``) therefore gives each SRAM clock
 pin a branch of its own: a tap ``clkbuf_16`` beside a tree buffer, a ``clkbuf_16`` repeater for each 600 um and a
-``clkbuf_16`` beside the pin. The feeding tree net is the first one up from the pin's net whose estimated arrival (0.45 ns for each segment and
-0.25 ns for the pin's buffer at ss) is at least 0.25 ns ahead of the macro's first capture flop; a write-only port
-takes its read port's feed. Tried on that global route, every SRAM clock pin then arrived 0.19 to 0.99 ns ahead of
-its first capture flop at ss and 0.08 to 0.40 ns ahead at ff, and, with the macro loads gone from the leaf nets, the
-port registers' skew fell from up to 0.78 ns to 0.14 to 0.30 ns at ss.
+``clkbuf_16`` beside the pin. The feeding tree net is the first one up from the pin's net whose estimated arrival
+(0.45 ns for each segment and 0.25 ns for the pin's buffer at ss) is at least 0.25 ns ahead of the macro's first
+capture flop; a write-only port takes its read port's feed. Tried on that global route, every SRAM clock pin then
+arrived 0.19 to 0.99 ns ahead of its first capture flop at ss and 0.08 to 0.40 ns ahead at ff, and, with the macro
+loads gone from the leaf nets, the port registers' skew fell from up to 0.78 ns to 0.14 to 0.30 ns at ss.
 
 Each clock port drives one ``clkbuf_16`` placed beside its pin before the tree is built, and the tree starts at
 its output. On route-2 the ``clk_core`` pin drove the 1.7 mm wire to the tree's root alone, with 1.06 ns of slew at ss.
@@ -233,11 +233,12 @@ the placed database):
 - a supply pin off its net, or a supply net that fails ``check_power_grid``.
 
 ``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and scan targets: starting utilization
-(synthesized area, scan twins and taps, 45% within 0.5 points) and after placement (44.5 to 60%), the 1.6:1 outline, the macro rows, their order,
-orientation and 6.9 um grid, the 60 um keep-outs, both pin edges against the pin-order file, the eight chains traced
-through the netlist (one clock each, seven balanced on ``clk_core`` and one on ``pclk``, none ending on a
-synchronizer, every scan flop on a chain with SCE from ``scan_en``), and signal layers met1 to met4 with supply pins
-on met5. With two south pins swapped (``tests/cases/pin_order_swapped.txt``) it fails as it should::
+(synthesized area, scan twins and taps, 45% within 0.5 points) and after placement (44.5 to 60%), the 1.6:1 outline,
+the macro rows, their order, orientation and 6.9 um grid, the 60 um keep-outs, both pin edges against the pin-order
+file, the eight chains traced through the netlist (one clock each, seven balanced on ``clk_core`` and one on
+``pclk``, none ending on a synchronizer, every scan flop on a chain with SCE from ``scan_en``), and signal layers
+met1 to met4 with supply pins on met5. With two south pins swapped (``tests/cases/pin_order_swapped.txt``) it fails
+as it should::
 
     FAIL south pin 88 is psn_out_last, the order file has psn_out_valid
 
@@ -255,4 +256,6 @@ Target                      Does
 ``make flow-picture``       a PNG of the placed design (KLayout)
 ==========================  ===============================================================
 
-Runs go under ``build/flow`` with ``FLOW_VARIANT`` (default ``base``) and eleven threads (``NUM_CORES`` in the configuration; the flow repeats exactly at a fixed count).
+Runs go under ``build/flow`` with ``FLOW_VARIANT`` (default ``base``) and eleven threads (``NUM_CORES`` in the
+configuration), the count of the routed runs in records 14 and 15. At that count route-6 repeated route-5 to the last
+digit up to global routing; its detailed routing started from 66,136 violations where route-5's started from 65,660.

@@ -6,8 +6,9 @@ the fabric neighbor and the framers, and the clocks, resets, scan and APB enter 
 to met4, and the supplies are the block's met5 straps.
 
 Every figure below names the run that produced it. Run route-7e is the routed layout at 24 circuits on the present
-floorplan (``runs/15_clean_sign_off.rst``), and the hand-off is built from it. The few figures of run route-2 come from the older 32-circuit netlist
-and floorplan and were not measured again. Port names and the pin order do not depend on the circuit count.
+floorplan (``runs/15_clean_sign_off.rst``), and the hand-off is built from it. The few figures of run route-2 come
+from the older 32-circuit netlist and floorplan and were not measured again. Port names and the pin order do not
+depend on the circuit count.
 
 Pins
 ----
