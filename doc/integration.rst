@@ -235,9 +235,9 @@ their power is taken as 10 mW a macro. These figures rest on that and are estima
 Not signed off
 --------------
 
-The block is not signed off. The whole sign-off run on route-7e ended with SIGNOFF FAIL, whose one failed check,
-slack, failed only because an older pending row had nothing left under it. Routing, antennas, DRC, LVS, equivalence
-with the RTL, setup and hold at every corner and mode, and clock slew pass there; these misses are open.
+The block is not signed off. The whole sign-off run on route-7e at 45d8c77 ended with SIGNOFF OPEN. Routing,
+antennas, DRC, LVS, equivalence with the RTL, setup and hold at every corner and mode, and clock slew pass there;
+these misses are open.
 
 ======================  ===========================================================================================
 Check                   Figure (route-7e)

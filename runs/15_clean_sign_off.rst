@@ -161,6 +161,20 @@ final-checks  all passed (68c56ac's checks): cell list (632,017 instances), scan
 
 ``make handoff FLOW_VARIANT=r7e3`` wrote every view from this database and loaded each in its tool.
 
+The same database, copied into the main checkout, was signed off twice more at 45d8c77, beside each other (7 cores
+each), with route-7e's pending list and the locked limits compared:
+
+.. code-block:: text
+
+   signoff run signoff/ces_top.toml -D variant=r7e3
+   SIGNOFF OPEN ces_top (not signed off): 27 passed; open: clocks, electrical, record
+   signoff run signoff/ces_top.toml -D variant=r7e3 --release
+   SIGNOFF FAIL ces_top (not signed off): 26 passed; failed: routing, clocks, electrical, record
+
+In the release run clocks, electrical and record fail because nothing may stay open there, and routing's rules item
+ended in an error: the router's check of one tile was killed (exit -9) while the other run shared the machine. The
+ordinary run passed routing on the same database. The release run was not repeated alone.
+
 What stays open, with its cause as far as it was read:
 
 - The ``dout`` pins: each net runs from the macro's edge to a first load about 110 um away in the channels beside

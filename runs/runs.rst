@@ -57,7 +57,7 @@ utilization of the core, or the cell count without taps.
    cts-7           c9eb705   clock tree repair   0.012     --         0           0.050 --        --   SRAM clock branches, 861 hold buffers (record 15)
    grt-11          c9eb705   global route        0.001     --         0           0.051 0         --   met1 30.8%, met3 20.8% (record 15)
    route-7         c9eb705   GDS, signoff        -0.033    -0.16      9           0.045 0         0    two ECO rounds; SIGNOFF OPEN (record 15)
-   route-7e        c9eb705   GDS, signoff        0.006     --         0           0.047 0         0    third ECO round; SIGNOFF FAIL on a stale row (record 15)
+   route-7e        c9eb705   GDS, signoff        0.006     --         0           0.047 0         0    third ECO round; SIGNOFF OPEN at 45d8c77 (record 15)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:

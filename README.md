@@ -13,14 +13,15 @@ The picture is the routed layout of run route-7e, drawn by `make flow-routed-pic
 (`scripts/layout_picture.py`): the eight 2 KB memories in two rows against the north edge, the two 1 KB memories at
 the east end of the logic region, and the logic's wiring along the south edge.
 
-The block is **not signed off**. The figures below come from the whole sign-off run on route-7e
-(`runs/15_clean_sign_off.rst`): RTL c9eb705 (RTL freeze, CIRCUITS = 24), built by `make signoff` in a clean clone of
-5cdca74 whose post-route ECO stage took the scripts of de00f3e and f3df2d5 for its first two rounds, and a third ECO
-round with the scripts of 4ae60a3 (`make flow-final`, which runs it, then fill and finish). The committed flow
-(4ae60a3 and later) runs all three rounds with the slow-driver step that only the third round had here. Verdict:
-SIGNOFF FAIL, with 25 checks passed; its one failed check, slack, failed only because route-4's pending row
-for it had nothing left under it (the row is removed), and clocks, electrical and record are open. Every miss is in
-`signoff/pending` with its figure and cause.
+The block is **not signed off**. The figures below come from route-7e (`runs/15_clean_sign_off.rst`): RTL c9eb705
+(RTL freeze, CIRCUITS = 24), built by `make signoff` in a clean clone of 5cdca74 whose post-route ECO stage took the
+scripts of de00f3e and f3df2d5 for its first two rounds, and a third ECO round with the scripts of 4ae60a3
+(`make flow-final`, which runs it, then fill and finish). The committed flow (4ae60a3 and later) runs all three rounds
+with the slow-driver step that only the third round had here. The whole `signoff run signoff/ces_top.toml
+-D variant=r7e3` on that database at commit 45d8c77, with this pending list and the locked limits compared, ended
+**SIGNOFF OPEN**: 27 checks passed, and clocks, electrical and record are open on the rows of `signoff/pending`,
+each with its figure and cause. (The first run on it, in the clone, ended SIGNOFF FAIL only because route-4's slack
+row had nothing left under it; that row is removed.)
 
 What is closed:
 
@@ -38,7 +39,7 @@ What is closed:
   SRAM clock pin on a repeated branch of its own (`doc/floorplan.rst`, Clock tree; records 14 and 15).
 - Post-route ECO: three scripted rounds in `make flow-final`, each timed on parasitics extracted as sign-off
   extracts them (setup at ss -0.742, -0.241 and -0.033 ns before rounds 1 to 3, +0.006 ns after).
-- In route-7e's run, `signoff` passes design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+- In route-7e's run at 45d8c77, `signoff` passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
   crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions
   and goals. Setup and hold pass at every corner and mode (setup +0.006 ns at ss, hold +0.047 ns at ff, on
   parasitics extracted with the kit's rules and 5% OCV), and clock slew passes (131 ps at tt against 150).
@@ -57,6 +58,7 @@ What is open:
 - Record: no signed-off run, so `runs/signoff.csv` has no row.
 - Release: `make signoff` ran from a clean clone (route-7, record 15), but the committed flow's three ECO rounds with
   the slow-driver step in each have not yet run as one `make signoff`; route-7e took its third round separately.
+  The release run failed (see Release).
 - CI time: `.ci/run` from a clean clone took 24.5 minutes at ae5a488, against the 20 aimed at; not measured again.
 
 Known weaknesses, found by tests, proofs or reasoning and left as they are:
@@ -81,8 +83,13 @@ Known weaknesses, found by tests, proofs or reasoning and left as they are:
 
 ## Release
 
-No release is declared. Release 1.0 needs SIGNOFF PASS, and the release run
-(`signoff run signoff/ces_top.toml --release`) has not been made at this commit.
+No release is declared: release 1.0 needs SIGNOFF PASS. The release run
+(`signoff run signoff/ces_top.toml -D variant=r7e3 --release`, at 45d8c77 on route-7e) ended SIGNOFF FAIL: clocks,
+electrical and record failed, since under `--release` nothing may stay open (port-register skew 0.516 ns, 2 slew and
+5 capacitance misses, no `runs/signoff.csv` row), and routing's rules item ended in an error: the router's check of one
+tile was killed (exit -9) while the other whole run shared the machine. The ordinary run beside it passed routing on
+the same database. `make signoff` from a clean clone ran as route-7 (record 15) with two ECO rounds, not with the
+committed three.
 
 ## Targets and results
 
@@ -105,7 +112,7 @@ No release is declared. Release 1.0 needs SIGNOFF PASS, and the release run
 | Slew and capacitance | Liberty's and the SDC's limits | 2 slew and 5 capacitance misses at ss on SRAM pins (open) | route-7e, signoff |
 | Static IR drop | 3% per rail | 0.56% on VDD, 0.57% on VSS at 202.6 mW, grid fed at the met5 strap ends (estimate: SRAM power from the limits' 10 mW) | route-7e, signoff |
 | DRC and LVS | clean | clean, no router marker | route-7e, signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack failed only on a stale pending row; clocks, electrical and record open | route-7e, signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; clocks, electrical and record open | route-7e, signoff at 45d8c77 |
 
 ## Using the repository
 
