@@ -172,7 +172,7 @@ each), with route-7e's pending list and the locked limits compared:
    SIGNOFF FAIL ces_top (not signed off): 26 passed; failed: routing, clocks, electrical, record
 
 In the release run clocks, electrical and record fail because nothing may stay open there, and routing's rules item
-ended in an error: the router's check of one tile was killed (exit -9) while the other run shared the machine. The
+ended in an error: the router's check of one tile was killed (exit -9) while the other run ran beside it. The
 ordinary run passed routing on the same database. The release run was not repeated alone.
 
 What stays open, with its cause as far as it was read:

@@ -87,7 +87,7 @@ No release is declared: release 1.0 needs SIGNOFF PASS. The release run
 (`signoff run signoff/ces_top.toml -D variant=r7e3 --release`, at 45d8c77 on route-7e) ended SIGNOFF FAIL: clocks,
 electrical and record failed, since under `--release` nothing may stay open (port-register skew 0.516 ns, 2 slew and
 5 capacitance misses, no `runs/signoff.csv` row), and routing's rules item ended in an error: the router's check of one
-tile was killed (exit -9) while the other whole run shared the machine. The ordinary run beside it passed routing on
+tile was killed (exit -9) while the other whole run ran beside it. That ordinary run passed routing on
 the same database. `make signoff` from a clean clone ran as route-7 (record 15) with two ECO rounds, not with the
 committed three.
 
