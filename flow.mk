@@ -72,9 +72,14 @@ flow-route-cleanup:
 ECO_END_ITERATION ?= 10
 ECO_ROUND ?= 1
 
+# A round moves clock leaves for port-register skew unless it is the last of ECO_ROUNDS: a clock change moves launch
+# and capture of many paths at once, and only a later round can repair what its routing then shows (the fifth round on
+# route-7e's database left setup at -0.001 ns after three such changes).
+ECO_PORT_SKEW ?= $(if $(filter $(ECO_ROUND),$(lastword $(ECO_ROUNDS))),0,1)
+
 flow-route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(ECO_ROUND) \
-	    ECO_END_ITERATION=$(ECO_END_ITERATION) ECO_ROUND=$(ECO_ROUND)
+	    ECO_END_ITERATION=$(ECO_END_ITERATION) ECO_ROUND=$(ECO_ROUND) ECO_PORT_SKEW=$(ECO_PORT_SKEW)
 
 # Three ECO rounds run on each new detailed route: each repairs what the one before left once its own changes are
 # routed and extracted (route-7: setup -0.742, -0.241 and -0.033 ns at ss before rounds 1, 2 and 3). A round runs

@@ -211,14 +211,23 @@ parasitics. Antennas are repaired after global routing with a ratio margin of 30
 ends without overflow after 22 iterations, with met1 31.5% and met3 20.0% used (grt-9,
 ``runs/12_south_logic_region.rst``).
 
-Post-route ECO. ``make flow-final`` runs two rounds of ``flow/scripts/route_eco.tcl`` on each new detailed route
+Post-route ECO. ``make flow-final`` runs three rounds of ``flow/scripts/route_eco.tcl`` on each new detailed route
 before fill and finish. A round extracts the routed database as sign-off does (``scripts/handoff/spef.tcl``: the
-kit's cut resistances, max rules at ss and min rules at ff, each corner in a process of its own), splits every clock
-net with a register clock pin over 0.22 ns of slew at ss between its driver and a copy of it
-(``flow/scripts/eco_clock_slew.tcl``), repairs slew, capacitance and fanout with ``scan_en`` free, then setup and hold
-at both corners, and legalizes with every unchanged cell locked. The nets of changed cells lose their wires and are
-routed again incrementally (global, then detailed, then antenna rounds), and the round reports both corners on a new
-extraction. The causes that shaped it are in ``runs/15_clean_sign_off.rst``.
+kit's cut resistances, max rules at ss and min rules at ff, each corner in a process of its own), then:
+
+- splits every clock net with a register clock pin over 0.22 ns of slew at ss between its driver and a copy of it
+  (``flow/scripts/eco_clock_slew.tcl``),
+- moves the leaves that clock late port registers (more than 0.15 ns after the mean of the port registers at ss, as
+  the flow finds them) to a copy of their driver placed halfway to them (``flow/scripts/eco_port_skew.tcl``),
+- repairs slew, capacitance and fanout with ``scan_en`` free, gives each driver still over a slew limit the next
+  listed drive strength, and where there is none (a macro, or a cell at its largest size) buffers the pin: a far
+  load moves to a ``buf_8`` beside its driver, and a macro pin over its capacitance limit hands its loads to a
+  ``buf_4`` just outside the macro edge (``flow/scripts/eco_slow_drivers.tcl``),
+- repairs setup and hold at both corners, and legalizes with every unchanged cell locked.
+
+The nets of changed cells lose their wires and are routed again incrementally (global, then detailed, then antenna
+rounds), and the round reports both corners on a new extraction. The causes that shaped it are in
+``runs/15_clean_sign_off.rst`` and ``runs/16_eco_buffers.rst``.
 
 Checks
 ------

@@ -51,3 +51,73 @@ foreach corner $::env(CORNERS) {
   }
 }
 puts "eco_slow_drivers: [dict size $upsized] drivers upsized"
+
+# LOADS THAT NO LARGER DRIVER SERVES
+# route-7e ended with two kinds of miss that upsizing cannot reach. A sdfxtp_4, the largest listed size, drove
+# din0[19] of two jitter macros 450 and 360 um to either side over a 270 fF net (1.58 ns at ss, limit 1.5). Five dout
+# pins of the 1 KB macros drove 28 to 83 fF (limit 27.56) to a first buffer 100 um away, which repair_design had
+# placed along the wire and left there. Here a pin over its slew or capacitance limit at either corner, whose driver
+# is a macro or has no larger listed size, gets a buffer: a load pin over the limit moves to a buf_8 beside its
+# driver, which takes the far wire; a driver pin over the limit hands all its loads to a buf_4 placed just outside
+# the macro's edge beside the pin.
+proc outside_edge {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set step [expr {6 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$box xMin] - $step}] }
+    1 { set x [expr {[$box xMax] + $step}] }
+    2 { set y [expr {[$box yMin] - $step}] }
+    3 { set y [expr {[$box yMax] + $step}] }
+  }
+  return [list $x $y]
+}
+
+set buffered 0
+set taken [dict create]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+foreach corner $::env(CORNERS) {
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -scenes $corner -format end
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      if {[dict exists $taken $name]} continue
+      set pins [get_pins -quiet $name]
+      if {![llength $pins]} continue
+      set pin [lindex $pins 0]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set master [[$driver getInst] getMaster]
+      if {![$master isBlock] && ([dict exists $upsized [[$driver getInst] getName]]
+                                 || [next_drive [$master getName]] ne "")} continue
+      dict set taken $name 1
+      if {[$iterm isOutputSignal]} {
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        lassign [outside_edge $iterm] x y
+        set cell sky130_fd_sc_hd__buf_4
+      } else {
+        set loads [list $pin]
+        if {[$master isBlock]} {
+          lassign [outside_edge $driver] x y
+        } else {
+          lassign [$driver getAvgXY] found x y
+        }
+        set cell sky130_fd_sc_hd__buf_8
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {$x / double($unit)}] \
+        [expr {$y / double($unit)}]] -buffer_name eco${::eco_round}_load_buffer_$buffered \
+        -net_name eco${::eco_round}_load_net_$buffered
+      puts [format "eco_slow_drivers: %s over its %s limit at %s (driver %s, %s): %s eco%d_load_buffer_%d at %.1f %.1f" \
+        $name [string range $check 5 end] $corner [[$driver getInst] getName] [$master getName] $cell $::eco_round \
+        $buffered [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+      incr buffered
+    }
+  }
+}
+puts "eco_slow_drivers: $buffered buffers for pins that no larger driver serves"

@@ -79,6 +79,12 @@ est::set_parasitics_src placement
 log_cmd global_route -start_incremental
 
 source [file join [file dirname [info script]] eco_clock_slew.tcl]
+# The last round makes no clock change (flow.mk, ECO_PORT_SKEW).
+if {$::env(ECO_PORT_SKEW)} {
+  source [file join [file dirname [info script]] eco_port_skew.tcl]
+} else {
+  puts "route_eco: round $eco_round is the last, so no clock leaf moves for port-register skew"
+}
 
 # Every net that repair does not touch keeps its extracted wires here, so repair takes no margin: with the margins of
 # the placement stages (30% slew, 20% capacitance) the first round on route-6 resized 380 cells and rerouted 2,805
