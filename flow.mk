@@ -6,10 +6,23 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-check flow-check-bad flow-picture flow-cts flow-grt flow-route flow-final \
 	flow-routed-picture flow-route-cleanup flow-route-eco flow-clean
 
-build/cells/dont_use.mk: scripts/approved_cells.tcl
+# RESULTS BY CONTENT
+# The flow's makefiles decide by dates. Each flow target below records the content of the committed inputs with the
+# order of its results, and the first step of the next run dates the results now, in that order, if that content is
+# unchanged (scripts/restamp.py), so that a checkout laid anew over a kept build/ redoes nothing.
+RESTAMP_DIRS = build/cells build/flow/sram \
+	$(foreach kind,results logs objects reports,build/flow/$(kind)/sky130hd/ces_top/$(FLOW_VARIANT))
+RESTAMP_FILE = build/flow/restamp_$(FLOW_VARIANT).txt
+RESTAMP_RECORD = python3 scripts/restamp.py record $(RESTAMP_FILE) $(RESTAMP_DIRS)
+
+.PHONY: flow-restamp
+flow-restamp:
+	python3 scripts/restamp.py restore $(RESTAMP_FILE)
+
+build/cells/dont_use.mk: scripts/approved_cells.tcl | flow-restamp
 	tclsh scripts/approved_cells.tcl build/cells
 
-build/flow/sram/%.lef: scripts/sram_views.tcl
+build/flow/sram/%.lef: scripts/sram_views.tcl | flow-restamp
 	tclsh scripts/sram_views.tcl build/flow/sram
 
 flow-synth: build/cells/dont_use.mk build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -24,6 +37,7 @@ flow-floorplan: flow-synth
 flow-place: flow-floorplan
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
+	$(RESTAMP_RECORD)
 
 # CONTINUOUS INTEGRATION FLOW
 # The flow stops at global placement, where the chains are stitched, and the same checks run on that database.
@@ -35,6 +49,7 @@ flow-gp: flow-floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan CHECK_ODB=$(GP_DATABASE)
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_3_check_floorplan_bad CHECK_ODB=$(GP_DATABASE) \
 	    PIN_ORDER_FILE=$(CURDIR)/tests/cases/pin_order_swapped.txt
+	$(RESTAMP_RECORD)
 
 flow-check: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_10_check_floorplan
@@ -52,12 +67,15 @@ flow-picture: flow-place
 
 flow-cts: flow-place
 	$(ORFS) cts
+	$(RESTAMP_RECORD)
 
 flow-grt: flow-cts
 	$(ORFS) grt
+	$(RESTAMP_RECORD)
 
 flow-route: flow-grt
 	$(ORFS) route
+	$(RESTAMP_RECORD)
 
 # Further detailed passes, with antenna rounds, on a routed database whose pass limit left violations. It writes
 # 5_2_route.odb again, so the flow's fill and finish stages then run on the result.
@@ -98,6 +116,7 @@ flow-final: flow-route
 	  previous=$$stamp; \
 	done
 	$(ORFS) finish
+	$(RESTAMP_RECORD)
 
 flow-routed-picture:
 	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(FLOW_RESULTS)/6_final.def \
