@@ -12,8 +12,9 @@ flow inputs instead:
 
 If the content differs, restore changes nothing and says so, and the makefiles decide by dates as before: a changed
 input then redoes the flow from the stage that its date reaches (from synthesis, in a checkout laid anew). The inputs
-are every committed file under rtl/, sdc/, flow/ and scripts/, the makefiles, and the flow's install ($FLOW_HOME's
-commit and the OpenROAD and Yosys binaries); a change to any of them counts for every stage.
+are every committed file under rtl/, sdc/, flow/ and scripts/, the makefiles, and the flow's install (the content
+of $FLOW_HOME's makefile, scripts and sky130hd platform, and the sizes of the OpenROAD and Yosys binaries); a change
+to any of them counts for every stage.
 """
 import hashlib
 import os
@@ -38,8 +39,14 @@ def inputs_digest():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         sys.exit("restamp: FLOW_HOME is not set")
-    commit = subprocess.run(["git", "-C", flow_home, "rev-parse", "HEAD"], capture_output=True, text=True)
-    digest.update(b"flow " + (commit.stdout.strip() if commit.returncode == 0 else "no git").encode())
+    flow_files = [os.path.join(flow_home, "Makefile")]
+    for base in ("scripts", os.path.join("platforms", "sky130hd")):
+        for folder, _, names in os.walk(os.path.join(flow_home, base)):
+            flow_files.extend(os.path.join(folder, name) for name in names)
+    for path in sorted(flow_files):
+        if os.path.isfile(path):
+            with open(path, "rb") as handle:
+                digest.update(os.path.relpath(path, flow_home).encode() + hashlib.sha256(handle.read()).digest())
     for tool in ("openroad", "yosys"):
         found = subprocess.run(["bash", "-c", f"command -v {tool}"], capture_output=True, text=True).stdout.strip()
         if not found:
