@@ -76,3 +76,27 @@ While it ran, ``make flow-final FLOW_VARIANT=r7e4`` began synthesis, floorplan a
 the checkout; both were stopped before they wrote the routed database, and fill and finish ran as the flow's own
 steps (``do-5_3_fillcell`` to ``do-gds-merged``). ``scripts/restamp.py`` (``flow.mk``, Results by content) was
 written for it.
+
+route-8
+-------
+
+``make flow-route`` in a fresh ``git clone`` of 829f082 with an empty ``build/`` and eleven threads; before its ECO
+stage the clone was brought to 5c1a77f, whose changes to the flow were the two ECO steps above and the last-round
+rule. ``make signoff`` then ran the ECO rounds, fill and finish. Up to detailed routing the run repeated route-7: the
+first ECO round read the same figures before its changes (setup -0.742 ns at ss on 210 endpoints, 370 slew and 21
+capacitance misses). The first ``make signoff`` began its sign-off run while the clone was brought to 7c493dd (the
+pending list without the electrical and clocks rows); that run was stopped after four checks and ``make signoff``
+started again at 7c493dd, where the flow had nothing left to do.
+
+.. code-block:: text
+
+   round 1: 49 clock nets split; 3 copies for 8 late leaves (clkbuf_6_6_0, clkbuf_6_1_0, clkbuf_6_30_0);
+            repair_design 16 resized, 9 buffers; 3 drivers upsized; 7 buffers where no larger driver serves;
+            repair_timing 3 buffers, 40 resized, 6 hold buffers; 1,267 nets changed; 72 diodes in two rounds
+   round 1 after slow: setup -0.291 ns, 75 endpoints; 18 slew, 1 capacitance; after fast: hold 0.039 ns
+   round 2: 4 clock nets split; 1 copy for 2 late leaves (clkbuf_6_4_0); 2 drivers upsized; 2 buffers, 19 resized,
+            3 hold buffers; 202 nets changed
+   round 2 after slow: setup -0.079 ns, 17 endpoints; 0 slew, 0 capacitance; after fast: hold 0.050 ns
+   round 3 (last, no clock leaf moved): 2 clock nets split; 6 resized, 2 hold buffers; 70 nets changed
+   round 3 after slow: setup +0.002 ns, hold 0.297 ns; 0 slew, 0 capacitance; after fast: hold 0.055 ns
+   each round: 0 routing violations, no net over the antenna ratio
