@@ -6,7 +6,7 @@ them redo the flow from synthesis. This script ties the results of one flow vari
 flow inputs instead:
 
   restamp.py record RECORD DIRS...  after a flow target: writes the inputs' SHA-256 and the order of the files
-                                    under DIRS to RECORD
+                                    under DIRS to RECORD, by their paths in the repository
   restamp.py restore RECORD         before a flow target: if the inputs' SHA-256 is the recorded one, dates the
                                     recorded files now, in their recorded order, so that no stage runs again
 
@@ -76,7 +76,7 @@ def record(record_path, directories):
     with open(record_path, "w") as handle:
         handle.write(digest + "\n")
         for path in files:
-            handle.write(os.path.abspath(path) + "\n")
+            handle.write(os.path.relpath(os.path.abspath(path), ROOT) + "\n")
     print(f"restamp: recorded the order of {len(files)} files in {record_path}")
 
 
@@ -91,7 +91,8 @@ def restore(record_path):
         return
     now = time.time()
     count = 0
-    for step, target in enumerate(lines[1:]):
+    for step, name in enumerate(lines[1:]):
+        target = os.path.join(ROOT, name)
         if not os.path.exists(target):
             continue
         # Each file 1 ms after the one before it, from now on, keeps the recorded order.
