@@ -100,3 +100,40 @@ started again at 7c493dd, where the flow had nothing left to do.
    round 3 (last, no clock leaf moved): 2 clock nets split; 6 resized, 2 hold buffers; 70 nets changed
    round 3 after slow: setup +0.002 ns, hold 0.297 ns; 0 slew, 0 capacitance; after fast: hold 0.055 ns
    each round: 0 routing violations, no net over the antenna ratio
+
+Sign-off of route-8
+-------------------
+
+``make signoff`` in the clone at 7c493dd: the flow had nothing left to do, the whole ``signoff run`` ended
+``SIGNOFF OPEN`` with 28 checks passed and only ``record`` open (no ``runs/signoff.csv`` yet; ``lock`` not applicable,
+since the clone has no copy of the locked files beside it), and ``make final-checks`` passed.
+
+============  ==========================================================================================
+Check         route-8
+============  ==========================================================================================
+slack         setup +0.0017 ns at ss (func; ``u_playout/stage_mark_slot[0]`` to a clock-gate clone's
+              enable), +1.465 ns at tt, +1.931 ns at ff; hold +0.297 ns at ss, +0.055 ns at ff; shift
+              mode setup +7.05 ns at ss
+clocks        port-register skew 0.441 ns at ss (``u_packetizer/tail_keep[5]`` at 5.572 ns, mean 5.131 ns),
+              0.265 ns at tt, 0.189 ns at ff; clock slew 131 ps at tt on 10,445 pins
+electrical    no slew, capacitance or fanout miss at any corner in either mode; worst slew 1.463 ns at ss
+              (``u_pack_hi`` ``addr0[2]``, limit 1.5), worst capacitance 26.99 fF at ss
+              (``u_acr_state`` ``dout0[7]``, limit 27.56)
+ir, power     0.56% on VDD (10.1 mV), 0.57% on VSS (10.3 mV), at 202.7 mW on the workload at tt
+routing, drc  0 router violations, 0 DRC markers (236 KLayout rules), no net over the antenna ratio
+lvs           632,005 instances, 71,917 nets and 325 ports compared, no fault
+final-checks  632,005 instances on the list; scan flush through all eight chains (1,479 or 1,480 flops on
+              ``clk_core``, 86 on ``pclk``) with its planted break caught; SRAM clock pins ahead of their
+              first capture flop at ss and ff in both modes, with the planted fault caught; utilization 44.82%
+============  ==========================================================================================
+
+``make handoff`` then built every view from route-8 in the same clone and loaded each in its tool.
+
+Results by content
+------------------
+
+``scripts/restamp.py`` was tried on a copy of the clone and its build at 4969007: after a record of the results, every
+committed file of the copy was dated now (as a checkout laid anew is) and ``make flow-final`` ran only the two steps
+that always run (``core_size.tcl``, which rewrote nothing, and the placed-design check); no stage of the flow ran
+again and ``6_final.odb`` stayed byte for byte the same. With one line appended to ``flow/scripts/padding.tcl`` the
+restore step said that the inputs had changed and dated nothing.

@@ -58,6 +58,8 @@ utilization of the core, or the cell count without taps.
    grt-11          c9eb705   global route        0.001     --         0           0.051 0         --   met1 30.8%, met3 20.8% (record 15)
    route-7         c9eb705   GDS, signoff        -0.033    -0.16      9           0.045 0         0    two ECO rounds; SIGNOFF OPEN (record 15)
    route-7e        c9eb705   GDS, signoff        0.006     --         0           0.047 0         0    third ECO round; SIGNOFF OPEN at 45d8c77 (record 15)
+   route-7e4       c9eb705   GDS, signoff        -0.001    -0.001     1           0.041 0         0    rounds 4 and 5 on route-7e; slack, clocks, electrical only (record 16)
+   route-8         c9eb705   GDS, signoff        0.002     --         0           0.055 0         0    clean clone, 5c1a77f flow; SIGNOFF OPEN, record only (record 16)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -77,3 +79,4 @@ Records:
 - ``13_routed_south_region.rst``: route-4, routed without violations, and its whole sign-off run.
 - ``14_gate_clones.rst``: clock gates cloned per cluster of their bank, and the scan enable tree built again.
 - ``15_clean_sign_off.rst``: route-6 and route-7, ``make signoff`` from a clean clone with the post-route ECO stage.
+- ``16_eco_buffers.rst``: the last misses' causes, the ECO buffers and port-register leaves, route-7e4 and route-8.
