@@ -5,8 +5,8 @@ Integration of the CES block
 the fabric neighbor and the framers, and the clocks, resets, scan and APB enter at the west edge. Signals use met1
 to met4, and the supplies are the block's met5 straps.
 
-Every figure below names the run that produced it. Run route-7e is the routed layout at 24 circuits on the present
-floorplan (``runs/15_clean_sign_off.rst``), and the hand-off is built from it. The few figures of run route-2 come
+Every figure below names the run that produced it. Run route-8 is the routed layout at 24 circuits on the present
+floorplan (``runs/16_eco_buffers.rst``), and the hand-off is built from it. The few figures of run route-2 come
 from the older 32-circuit netlist and floorplan and were not measured again. Port names and the pin order do not
 depend on the circuit count.
 
@@ -74,8 +74,8 @@ arrival, or move the budget by the difference.
 ========  ==================================  =====================
 Clock     Mean arrival at the registers       Run
 ========  ==================================  =====================
-clk_core  5.13 ns ss, 2.89 ns tt, 1.90 ns ff  route-7e, sign-off run
-pclk      1.53 ns ss, 0.87 ns tt, 0.59 ns ff  route-7e, sign-off run
+clk_core  5.13 ns ss, 2.89 ns tt, 1.90 ns ff  route-8, sign-off run
+pclk      1.53 ns ss, 0.87 ns tt, 0.59 ns ff  route-8, sign-off run
 ========  ==================================  =====================
 
 In func the budgets are those of the specification.
@@ -129,20 +129,20 @@ Supplies
 
 The block has one supply pair, VDD and VSS. Their pins are the block's horizontal met5 straps (1.60 um wide, 27.20 um
 pitch), which run from the west to the east die edge and alternate between the nets. There are 78 straps a net in
-route-7e. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to VDD and VSS inside the block.
+route-8. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to VDD and VSS inside the block.
 
 The grid is designed to be fed at both ends of every met5 strap, at the west and east die edges
-(``flow/scripts/power_sources.tcl``), which gives 156 feed points a net in route-7e. The chip grid must meet the straps
+(``flow/scripts/power_sources.tcl``), which gives 156 feed points a net in route-8. The chip grid must meet the straps
 there. The abstract obstructs met5 between the straps, so no chip wire may cross the block on met5.
 
 ==============  ===============  ==================  ==================================================
 Net             Static IR drop   Worst at            Run
 ==============  ===============  ==================  ==================================================
-VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-7e, whole sign-off run, tt at 1.80 V
-VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-7e, whole sign-off run, tt at 1.80 V
+VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-8, whole sign-off run, tt at 1.80 V
+VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-8, whole sign-off run, tt at 1.80 V
 ==============  ===============  ==================  ==================================================
 
-The drop was computed with ideal supplies at the feed points, at 202.6 mW on the testbench workload. The chip grid's
+The drop was computed with ideal supplies at the feed points, at 202.7 mW on the testbench workload. The chip grid's
 own drop from its bumps to the strap ends adds to it. The specification's limit is 3% per rail for the two levels
 together, so the chip grid may take at most 3% less the block's figure.
 
@@ -155,8 +155,8 @@ The block has full scan with eight chains, stitched by location after global pla
 =========================  ========  ===================================  =======
 Chain                      Clock     Flops                                Run
 =========================  ========  ===================================  =======
-``scan_in[0]`` to ``[6]``  clk_core  1,479 or 1,480 each (10,359 in all)  route-7e
-``scan_in[7]``             pclk      86                                   route-7e
+``scan_in[0]`` to ``[6]``  clk_core  1,479 or 1,480 each (10,359 in all)  route-8
+``scan_in[7]``             pclk      86                                   route-8
 =========================  ========  ===================================  =======
 
 The seven ``clk_core`` chains lie in horizontal stripes of equal flop count from south to north, and every chain
@@ -229,25 +229,14 @@ their power is taken as 10 mW a macro. These figures rest on that and are estima
 
 - the slack of every SRAM read, which has half a period after the falling edge (Constraints of the CES block, SRAM
   read timing),
-- the static IR drop above and the power it was computed at, at 202.6 mW in all (route-7e),
+- the static IR drop above and the power it was computed at, at 202.7 mW in all (route-8),
 - any arc of the timing models that passes through an SRAM.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. The whole sign-off run on route-7e at 45d8c77 ended with SIGNOFF OPEN. Routing,
-antennas, DRC, LVS, equivalence with the RTL, setup and hold at every corner and mode, and clock slew pass there;
-these misses are open.
-
-======================  ===========================================================================================
-Check                   Figure (route-7e)
-======================  ===========================================================================================
-capacitance             5 ``dout`` pins of the two 1 KB macros over their 27.56 fF limit at ss, the worst
-                        ``u_acr_state`` ``dout1[11]`` at 82.97 fF; the first load of each stands 102 to 113 um away
-slew                    1.58 ns at ss (limit 1.5 ns) on ``din0[19]`` of ``g_jitter[0].u_hi`` and
-                        ``g_jitter[1].u_hi``, driven by one ``sdfxtp_4``
-port-register skew      0.516 ns at ss (limit 0.5 ns) on 8 of 550 port registers, the read-data capture flops of
-                        ``g_jitter[0].u_hi``
-======================  ===========================================================================================
-
-The hand-off of route-7e therefore serves for trying the views at the chip level, not for tape-out.
+Route-8 is signed off: ``signoff run signoff/ces_top.toml`` on its database ended SIGNOFF PASS with the locked limits
+compared (29 checks passed; frozen, rebuilt, levels and faults not applicable, at 8f4782e), and the release run on
+the same database at c0b3b19 ended SIGNOFF PASS with 30 checks passed (the README's Release section). The margins are thin: setup +0.0017 ns at ss, and
+26.99 fF against the 27.56 fF limit on ``u_acr_state`` ``dout0[7]``. The figures that rest on the SRAMs' typical-only
+view (above) are estimates, whatever the verdict.

@@ -137,3 +137,17 @@ committed file of the copy was dated now (as a checkout laid anew is) and ``make
 that always run (``core_size.tcl``, which rewrote nothing, and the placed-design check); no stage of the flow ran
 again and ``6_final.odb`` stayed byte for byte the same. With one line appended to ``flow/scripts/padding.tcl`` the
 restore step said that the inputs had changed and dated nothing.
+
+Recording run and release run
+-----------------------------
+
+Both ran in the working checkout, beside the locked limits, on a copy of route-8's results (variant ``r8``: the
+clone's ``results``, ``logs`` and ``reports`` folders), with ten cores and nothing else running but ``make
+handoff`` in the clone during the first:
+
+- ``signoff run signoff/ces_top.toml -D variant=r8 --record`` at 8f4782e (empty pending list): SIGNOFF PASS, 29
+  checks passed, lock compared; record not compared, since the run wrote its 16 figures to ``runs/signoff.csv``. A
+  first try with ``--release --record`` together stopped at once: sign-off takes the record from a run of its own.
+- ``signoff run signoff/ces_top.toml -D variant=r8 --release`` at c0b3b19, which commits that file: SIGNOFF PASS,
+  30 checks passed (record 18 of 18 items within 2%), frozen, rebuilt, levels and faults not applicable. Its DRC
+  check took 2,200 s, the longest.

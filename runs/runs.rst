@@ -59,7 +59,7 @@ utilization of the core, or the cell count without taps.
    route-7         c9eb705   GDS, signoff        -0.033    -0.16      9           0.045 0         0    two ECO rounds; SIGNOFF OPEN (record 15)
    route-7e        c9eb705   GDS, signoff        0.006     --         0           0.047 0         0    third ECO round; SIGNOFF OPEN at 45d8c77 (record 15)
    route-7e4       c9eb705   GDS, signoff        -0.001    -0.001     1           0.041 0         0    rounds 4 and 5 on route-7e; slack, clocks, electrical only (record 16)
-   route-8         c9eb705   GDS, signoff        0.002     --         0           0.055 0         0    clean clone, 5c1a77f flow; SIGNOFF OPEN, record only (record 16)
+   route-8         c9eb705   GDS, signoff        0.002     --         0           0.055 0         0    clean clone, 5c1a77f flow; SIGNOFF PASS, release run at c0b3b19 (record 16)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:

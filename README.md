@@ -9,19 +9,20 @@ at 77.76 MHz, with ten SRAM macros.
 
 ![Routed layout](doc/images/ces_top_routed.png)
 
-The picture is the routed layout of run route-7e, drawn by `make flow-routed-picture`
+The picture is the routed layout of run route-8, drawn by `make flow-routed-picture`
 (`scripts/layout_picture.py`): the eight 2 KB memories in two rows against the north edge, the two 1 KB memories at
 the east end of the logic region, and the logic's wiring along the south edge.
 
-The block is **not signed off**. The figures below come from route-7e (`runs/15_clean_sign_off.rst`): RTL c9eb705
-(RTL freeze, CIRCUITS = 24), built by `make signoff` in a clean clone of 5cdca74 whose post-route ECO stage took the
-scripts of de00f3e and f3df2d5 for its first two rounds, and a third ECO round with the scripts of 4ae60a3
-(`make flow-final`, which runs it, then fill and finish). The committed flow (4ae60a3 and later) runs all three rounds
-with the slow-driver step that only the third round had here. The whole `signoff run signoff/ces_top.toml
--D variant=r7e3` on that database at commit 45d8c77, with this pending list and the locked limits compared, ended
-**SIGNOFF OPEN**: 27 checks passed, and clocks, electrical and record are open on the rows of `signoff/pending`,
-each with its figure and cause. (The first run on it, in the clone, ended SIGNOFF FAIL only because route-4's slack
-row had nothing left under it; that row is removed.)
+The block is **signed off**: release 1.0 is commit c0b3b19, whose release run ended SIGNOFF PASS (see Release). The
+figures below come from route-8 (`runs/16_eco_buffers.rst`): RTL c9eb705 (RTL freeze, CIRCUITS = 24), built by
+`make flow-route` in a fresh clone of 829f082 and then `make signoff` in the same clone at 5c1a77f and 7c493dd, whose
+changes to the flow were only in the post-route ECO stage, which had not yet run (three rounds, then fill and
+finish). That `make signoff` ended **SIGNOFF OPEN** with only `record` open (no `runs/signoff.csv` yet), 28 checks
+passed, and every own check of the final layout passed. The recording run (`signoff run signoff/ces_top.toml
+-D variant=r8 --record`, at 8f4782e with the locked limits compared, on a copy of route-8's results) ended
+**SIGNOFF PASS**: 29 checks passed; frozen, rebuilt, levels and faults were not applicable, and record was not
+compared, since that run wrote `runs/signoff.csv` (committed in c0b3b19). The release run and the last `make
+signoff` are under Release.
 
 What is closed:
 
@@ -38,28 +39,25 @@ What is closed:
   the port buffers back beside their pins with repeaters, the scan enable tree built again after the tree, and each
   SRAM clock pin on a repeated branch of its own (`doc/floorplan.rst`, Clock tree; records 14 and 15).
 - Post-route ECO: three scripted rounds in `make flow-final`, each timed on parasitics extracted as sign-off
-  extracts them (setup at ss -0.742, -0.241 and -0.033 ns before rounds 1 to 3, +0.006 ns after).
-- In route-7e's run at 45d8c77, `signoff` passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions
-  and goals. Setup and hold pass at every corner and mode (setup +0.006 ns at ss, hold +0.047 ns at ff, on
-  parasitics extracted with the kit's rules and 5% OCV), and clock slew passes (131 ps at tt against 150).
-- Own checks on the final layout (`make final-checks`): every instance on the approved list, the scan flush through
-  all eight chains with its planted break caught, the four-state reset check, every SRAM clock pin ahead of its first capture flop at ss and ff in both modes with
-  its planted fault caught, and starting utilization with its bad case (route-7e).
-- Hand-off views built from route-7e and loaded by their tools (`make handoff`).
+  extracts them, with clock-slew splits, late port-register leaves moved to a copy of their driver (not in the last
+  round), slew and capacitance repair, buffers where no larger driver serves, then setup and hold (route-8: setup at
+  ss -0.742, -0.291 and -0.079 ns before rounds 1 to 3, +0.002 ns after; records 15 and 16).
+- Sign-off in route-8's run: setup and hold pass at every corner and mode (setup +0.0017 ns at ss, hold +0.055 ns
+  at ff, on parasitics extracted with the kit's rules and 5% OCV), port-register skew 0.441 ns at ss (limit 0.5),
+  clock slew 131 ps at tt (limit 150), no slew, capacitance or fanout miss, DRC, LVS, antennas and routing clean,
+  equivalence with the RTL, static IR drop 0.57%.
+- Own checks on the final layout (`make final-checks`): every instance on the approved list (632,005), the scan
+  flush through all eight chains with its planted break caught, the four-state reset check, every SRAM clock pin
+  ahead of its first capture flop at ss and ff in both modes with its planted fault caught, and starting utilization
+  with its bad case (route-8).
+- Hand-off views built from route-8 and loaded by their tools (`make handoff`, in the clone at 7c493dd).
+- Flow results kept by content: a checkout laid anew over a kept `build/` redoes no stage when the committed inputs
+  are unchanged (`scripts/restamp.py`, called by `flow.mk`).
 
 What is open:
 
-- Electrical (`signoff/pending`): 5 `dout` pins of the two 1 KB macros over their 27.56 fF limit at ss (worst
-  82.97 fF), each with its first load 102 to 113 um away on the routed database, and 1.58 ns of slew at ss (limit
-  1.5) on `din0[19]` of two jitter macros, driven by one `sdfxtp_4`. The ECO rounds' `repair_design` leaves both.
-- Clocks (`signoff/pending`): port-register skew 0.516 ns at ss (limit 0.5) on 8 of 550 port registers, the read-data
-  capture flops of `g_jitter[0].u_hi`, clocked at 5.65 ns against the 5.13 ns mean.
-- Record: no signed-off run, so `runs/signoff.csv` has no row.
-- Release: `make signoff` ran from a clean clone (route-7, record 15), but the committed flow's three ECO rounds with
-  the slow-driver step in each have not yet run as one `make signoff`; route-7e took its third round separately.
-  The release run failed (see Release).
-- CI time: `.ci/run` from a clean clone took 24.5 minutes at ae5a488, against the 20 aimed at; not measured again.
+- CI time: `.ci/run` from a clean clone took 24.5 minutes at ae5a488, against the 20 aimed at; not measured again
+  since.
 
 Known weaknesses, found by tests, proofs or reasoning and left as they are:
 
@@ -80,39 +78,53 @@ Known weaknesses, found by tests, proofs or reasoning and left as they are:
   route-7); `post_cts.tcl` joins it to the nearest gate's clock net.
 - The routed databases fail the placement check with padding (on route-4, two tie cells whose one-site padding is
   short); the ECO rounds then check placement without padding, which passes, and routing and DRC pass.
+- The margins at sign-off are thin: setup +0.0017 ns at ss, and 26.99 fF against 27.56 on `u_acr_state` `dout0[7]`
+  (route-8). A change anywhere upstream of the ECO stage can reopen either; the ECO rounds then have to close it.
+- The ECO's port-skew step finds port registers as `scripts/clock_arrivals.tcl` does, and its mean at ss was about
+  0.33 ns above sign-off's on route-7e, so its 0.15 ns margin stands for sign-off's 0.5 ns limit only as measured
+  there (`flow/scripts/eco_port_skew.tcl`).
+- `scripts/restamp.py` counts a change of any committed flow input for every stage: after such a change in a
+  checkout laid anew, the flow is redone from synthesis, not from the stage that the change concerns.
+- `make -n flow-final` (or `make -n signoff`) is not a dry run: the ECO round loop shares its recipe line with
+  `$(MAKE)`, so make runs it and its `touch` lines mark rounds done that did not run (route-8's clone, once, caught
+  before sign-off). Read `flow.mk` instead.
+- The clock tree changes of the ECO rounds (clock-slew splits, port-skew copies) are judged by the rounds' own
+  extraction and by sign-off, not by a separate tree report of our own.
 
 ## Release
 
-No release is declared: release 1.0 needs SIGNOFF PASS. The release run
-(`signoff run signoff/ces_top.toml -D variant=r7e3 --release`, at 45d8c77 on route-7e) ended SIGNOFF FAIL: clocks,
-electrical and record failed, since under `--release` nothing may stay open (port-register skew 0.516 ns, 2 slew and
-5 capacitance misses, no `runs/signoff.csv` row), and routing's rules item ended in an error: the router's check of one
-tile was killed (exit -9) while the other whole run ran beside it. That ordinary run passed routing on
-the same database. `make signoff` from a clean clone ran as route-7 (record 15) with two ECO rounds, not with the
-committed three.
+Release 1.0 is commit c0b3b19, the layout of route-8 (RTL c9eb705), with the hand-off views built by `make handoff`.
+
+- `signoff run signoff/ces_top.toml -D variant=r8 --release` at c0b3b19, on a copy of route-8's results with the
+  locked limits compared: **SIGNOFF PASS**, 30 checks passed (record among them, within 2% of `runs/signoff.csv`);
+  frozen, rebuilt, levels and faults not applicable.
+- `make signoff` from a clean checkout: route-8's clone (a fresh clone of 829f082, its flow brought to 5c1a77f
+  before the ECO stage ran) gave SIGNOFF OPEN at 7c493dd with only record open, since `runs/signoff.csv` did not
+  exist yet, and every own check passed. `make signoff` again in the same clone at c0b3b19 (the flow had
+  nothing to do, so only the sign-off run and the own checks ran) had not finished when this was written.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Circuits | 32 planned, 24 to 40 accepted | 24 (legal range 24 to 32, 23 and 33 refused at elaboration) | `make check-size` |
-| Cells | about 38,000 | 60,098 at synthesis, planned size corrected (sign-off counts 60,088) | place-8; route-7e |
-| Approved cell list | every instance on it | all 632,017 instances of the final database | route-7e, `make final-cells` |
-| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | setup +0.006 ns at ss, no failing endpoint, extracted parasitics | route-7e, signoff |
-| pclk | 50 MHz | no failing pclk setup path | route-7e, signoff |
-| Hold (ss and ff) | no violation | +0.297 ns at ss, +0.047 ns at ff | route-7e, signoff |
-| Scan shift | 20 MHz, eight chains | flush passes through all eight chains on the final netlist; shift setup +7.05 ns at ss | route-7e |
+| Cells | about 38,000 | 60,098 at synthesis, planned size corrected (sign-off counts 60,088) | place-8; route-8 |
+| Approved cell list | every instance on it | all 632,005 instances of the final database | route-8, `make final-cells` |
+| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | setup +0.0017 ns at ss, no failing endpoint, extracted parasitics | route-8, signoff |
+| pclk | 50 MHz | no failing pclk setup path | route-8, signoff |
+| Hold (ss and ff) | no violation | +0.297 ns at ss, +0.055 ns at ff | route-8, signoff |
+| Scan shift | 20 MHz, eight chains | flush passes through all eight chains on the final netlist; shift setup +7.05 ns at ss | route-8 |
 | Egress throughput | 100% of beats accepted | 100 | bench workload |
 | ACR updates | 100% of accepted packets | 100 | bench workload |
 | ACR update bound | 8 cycles from the header | last write at edge 8, RTL assertion | bench |
-| Outline | about 1.6:1, 45% start | core 3,397.10 x 2,124.32 um (1.60:1), 44.82% at the start | route-7e, `make utilization` |
-| Signal layers | met1 to met4 | MAX_ROUTING_LAYER met4, checked by the floorplan check | place-8 |
-| Clock slew | 150 ps at tt (sign-off) | 131 ps at tt | route-7e, signoff |
-| Port-register skew | 0.5 ns | 0.516 ns at ss on 8 of 550 port registers (open) | route-7e, signoff |
-| Slew and capacitance | Liberty's and the SDC's limits | 2 slew and 5 capacitance misses at ss on SRAM pins (open) | route-7e, signoff |
-| Static IR drop | 3% per rail | 0.56% on VDD, 0.57% on VSS at 202.6 mW, grid fed at the met5 strap ends (estimate: SRAM power from the limits' 10 mW) | route-7e, signoff |
-| DRC and LVS | clean | clean, no router marker | route-7e, signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; clocks, electrical and record open | route-7e, signoff at 45d8c77 |
+| Outline | about 1.6:1, 45% start | core 3,397.10 x 2,124.32 um (1.60:1), 44.82% at the start | route-8, `make utilization` |
+| Signal layers | met1 to met4 | no net above met4 | route-8, signoff |
+| Clock slew | 150 ps at tt (sign-off) | 131 ps at tt | route-8, signoff |
+| Port-register skew | 0.5 ns | 0.441 ns at ss, 0.265 ns at tt, 0.189 ns at ff | route-8, signoff |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss at any corner; worst 1.463 ns (limit 1.5) and 26.99 fF (limit 27.56) at ss | route-8, signoff |
+| Static IR drop | 3% per rail | 0.56% on VDD, 0.57% on VSS at 202.7 mW, grid fed at the met5 strap ends (estimate: SRAM power from the limits' 10 mW) | route-8, signoff |
+| DRC and LVS | clean | clean, no router marker | route-8, signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed under `--release` | route-8, release run at c0b3b19 |
 
 ## Using the repository
 
