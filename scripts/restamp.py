@@ -27,8 +27,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 def inputs_digest():
     listed = subprocess.run(["git", "ls-files", "-z", "rtl", "sdc", "flow", "scripts", "Makefile", "flow.mk"],
-                            cwd=ROOT, check=True, capture_output=True).stdout.split(b"\0")
-    paths = sorted(path.decode() for path in listed if path)
+                            cwd=ROOT, capture_output=True)
+    if listed.returncode == 0:
+        paths = sorted(path.decode() for path in listed.stdout.split(b"\0") if path)
+    else:
+        # Outside a git checkout (or one that git refuses to read), the same folders are walked, caches aside.
+        print("restamp: git lists no files here, so the input folders are walked")
+        paths = [name for name in ("Makefile", "flow.mk") if os.path.isfile(os.path.join(ROOT, name))]
+        for top in ("rtl", "sdc", "flow", "scripts"):
+            for folder, folders, names in os.walk(os.path.join(ROOT, top)):
+                folders[:] = [name for name in folders if name != "__pycache__"]
+                paths.extend(os.path.relpath(os.path.join(folder, name), ROOT) for name in names)
+        paths.sort()
     if not paths:
         sys.exit("restamp: no committed inputs found")
     digest = hashlib.sha256()
