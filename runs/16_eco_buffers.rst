@@ -151,3 +151,7 @@ handoff`` in the clone during the first:
 - ``signoff run signoff/ces_top.toml -D variant=r8 --release`` at c0b3b19, which commits that file: SIGNOFF PASS,
   30 checks passed (record 18 of 18 items within 2%), frozen, rebuilt, levels and faults not applicable. Its DRC
   check took 2,200 s, the longest.
+- ``make signoff`` in route-8's clone brought to c0b3b19: the flow had nothing to do (the restore step found the
+  inputs changed since its record, so the makefiles decided by dates, and every result was newer than its inputs);
+  the sign-off run ended SIGNOFF PASS with 29 checks passed (lock not applicable in the clone; record 18 of 18
+  items within 2%), and ``make final-checks`` passed.

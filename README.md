@@ -13,7 +13,7 @@ The picture is the routed layout of run route-8, drawn by `make flow-routed-pict
 (`scripts/layout_picture.py`): the eight 2 KB memories in two rows against the north edge, the two 1 KB memories at
 the east end of the logic region, and the logic's wiring along the south edge.
 
-The block is **signed off**: release 1.0 is commit c0b3b19, whose release run ended SIGNOFF PASS (see Release). The
+The block is **signed off**: release 1.0 is commit c0b3b19, whose release run and `make signoff` ended SIGNOFF PASS (see Release). The
 figures below come from route-8 (`runs/16_eco_buffers.rst`): RTL c9eb705 (RTL freeze, CIRCUITS = 24), built by
 `make flow-route` in a fresh clone of 829f082 and then `make signoff` in the same clone at 5c1a77f and 7c493dd, whose
 changes to the flow were only in the post-route ECO stage, which had not yet run (three rounds, then fill and
@@ -101,7 +101,11 @@ Release 1.0 is commit c0b3b19, the layout of route-8 (RTL c9eb705), with the han
 - `make signoff` from a clean checkout: route-8's clone (a fresh clone of 829f082, its flow brought to 5c1a77f
   before the ECO stage ran) gave SIGNOFF OPEN at 7c493dd with only record open, since `runs/signoff.csv` did not
   exist yet, and every own check passed. `make signoff` again in the same clone at c0b3b19 (the flow had
-  nothing to do, so only the sign-off run and the own checks ran) had not finished when this was written.
+  nothing to do, so only the sign-off run and the own checks ran): **SIGNOFF PASS**, 29 checks passed (lock not
+  applicable, since the clone has no copy of the locked files beside it; frozen, rebuilt, levels and faults not
+  applicable), and every own check of the final layout passed.
+- Commits after c0b3b19 change only documentation and `scripts/restamp.py`'s listing of its inputs outside a git
+  checkout.
 
 ## Targets and results
 
