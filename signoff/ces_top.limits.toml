@@ -114,5 +114,5 @@ min = 100
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"             # outline fixed at RTL freeze: 3,489.56 x 2,200.48 um at 45% starting utilization
-max = 7678710
+figure = "die_area_um2"             # outline fixed at RTL freeze (CIRCUITS = 24): 3,437.58 x 2,167.84 um at 45% starting utilization
+max = 7452200
