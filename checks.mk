@@ -19,11 +19,11 @@ xcheck-fault:
 SCAN_DESIGN ?= $(FLOW_RESULTS)/3_place.odb
 
 scan-flush:
-	python3 scripts/scan_flush.py $(SCAN_DESIGN) --work build/scan_check/$(notdir $(basename $(SCAN_DESIGN)))
+	python3 scripts/scan_flush.py $(SCAN_DESIGN) --work build/scan_check/$(FLOW_VARIANT)_$(notdir $(basename $(SCAN_DESIGN)))
 
 # A copy with one scan link left open must fail.
 scan-flush-fault:
-	python3 scripts/scan_flush.py $(SCAN_DESIGN) --plant-break --work build/scan_check/broken_link
+	python3 scripts/scan_flush.py $(SCAN_DESIGN) --plant-break --work build/scan_check/$(FLOW_VARIANT)_broken_link
 
 # FINAL LAYOUT
 # Own checks of the routed design, for what the sign-off command does not measure. Each runs to the end, and the
@@ -46,26 +46,28 @@ final-cells: cells
 	tclsh scripts/check_cells.tcl $(FINAL_DATABASE)
 
 clock-arrivals:
-	mkdir -p build/clock_arrivals
+	mkdir -p build/clock_arrivals/$(FLOW_VARIANT)
 	status=0; \
 	for run in $(ARRIVAL_RUNS); do \
 	  CORNER=$${run%-*} MODE=$${run#*-} DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) \
-	    openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl >build/clock_arrivals/$$run.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL)" build/clock_arrivals/$$run.log || { echo "FAIL: $$run gave no verdict"; status=1; }; \
+	    openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl >build/clock_arrivals/$(FLOW_VARIANT)/$$run.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" build/clock_arrivals/$(FLOW_VARIANT)/$$run.log || { echo "FAIL: $$run gave no verdict"; status=1; }; \
 	done; \
 	exit $$status
 
 # One SRAM clock pin behind twelve extra buffers must fail. Four were enough until the SRAM clock branches
 # (route-7): the faulted pin then still arrived 0.34 ns ahead of its first capture flop at ss.
 clock-arrivals-fault:
-	mkdir -p build/clock_arrivals
+	mkdir -p build/clock_arrivals/$(FLOW_VARIANT)
 	! FAULT=1 CORNER=slow MODE=func DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) \
-	    openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl >build/clock_arrivals/fault.log 2>&1
-	grep -q "^FAIL: .* arrives at" build/clock_arrivals/fault.log
+	    openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl >build/clock_arrivals/$(FLOW_VARIANT)/fault.log 2>&1
+	grep -q "^FAIL: .* arrives at" build/clock_arrivals/$(FLOW_VARIANT)/fault.log
 
 # Starting utilization is read where the floorplan is complete, with scan flops and taps in.
+UTILIZATION_DATABASE ?= $(FLOW_RESULTS)/2_floorplan.odb
+
 utilization:
-	DATABASE=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
+	DATABASE=$(UTILIZATION_DATABASE) openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 # Twenty buffers in two short rows, at 68%, must fail.
 utilization-fault:

@@ -3,6 +3,8 @@ FLOW_CONFIG = $(CURDIR)/flow/config.mk
 FLOW_RESULTS = $(CURDIR)/build/flow/results/sky130hd/ces_top/$(FLOW_VARIANT)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT)
 
+include flow/route_eco.mk
+
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-check flow-check-bad flow-picture flow-cts flow-grt flow-route flow-final \
 	flow-routed-picture flow-route-cleanup flow-route-eco flow-clean
 
@@ -13,11 +15,11 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_
 RESTAMP_DIRS = build/cells build/flow/sram \
 	$(foreach kind,results logs objects reports,build/flow/$(kind)/sky130hd/ces_top/$(FLOW_VARIANT))
 RESTAMP_FILE = build/flow/restamp_$(FLOW_VARIANT).txt
-RESTAMP_RECORD = python3 scripts/restamp.py record $(RESTAMP_FILE) $(RESTAMP_DIRS)
+RESTAMP_RECORD = python3 scripts/restamp.py record flow $(RESTAMP_FILE) $(RESTAMP_DIRS)
 
 .PHONY: flow-restamp
 flow-restamp:
-	python3 scripts/restamp.py restore $(RESTAMP_FILE)
+	python3 scripts/restamp.py restore flow $(RESTAMP_FILE)
 
 build/cells/dont_use.mk: scripts/approved_cells.tcl | flow-restamp
 	tclsh scripts/approved_cells.tcl build/cells
@@ -79,42 +81,31 @@ flow-route: flow-grt
 
 # Further detailed passes, with antenna rounds, on a routed database whose pass limit left violations. It writes
 # 5_2_route.odb again, so the flow's fill and finish stages then run on the result.
-CLEANUP_END_ITERATION ?= 20
-
 flow-route-cleanup:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup \
 	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION)
 
-# One round of slew, setup and hold repair on the routed database, timed on parasitics extracted as sign-off extracts
-# them, with the changed nets routed again. It also writes 5_2_route.odb again.
-ECO_END_ITERATION ?= 10
-ECO_ROUND ?= 1
-
-# A round moves clock leaves for port-register skew unless it is the last of ECO_ROUNDS: a clock change moves launch
-# and capture of many paths at once, and only a later round can repair what its routing then shows (the fifth round on
-# route-7e's database left setup at -0.001 ns after three such changes).
-ECO_PORT_SKEW ?= $(if $(filter $(ECO_ROUND),$(lastword $(ECO_ROUNDS))),0,1)
-
+# One round of slew, setup and hold repair on the routed database (settings in flow/route_eco.mk). It also writes
+# 5_2_route.odb again.
 flow-route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(ECO_ROUND) \
 	    ECO_END_ITERATION=$(ECO_END_ITERATION) ECO_ROUND=$(ECO_ROUND) ECO_PORT_SKEW=$(ECO_PORT_SKEW)
 
-# Three ECO rounds run on each new detailed route: each repairs what the one before left once its own changes are
-# routed and extracted (route-7: setup -0.742, -0.241 and -0.033 ns at ss before rounds 1, 2 and 3). A round runs
-# again when its stamp is older than the global route or than the round before it. The flow's fill and finish stages
-# then run on the result.
-ECO_ROUNDS = 1 2 3
+# A round runs again when its stamp is older than the global route or than the round before it. The stamp is
+# touched on a line of its own, so that make -n runs the round's sub-make as a dry run and touches nothing.
+ECO_STAMPS = $(foreach round,$(ECO_ROUNDS),$(FLOW_RESULTS)/5_2_route_eco$(round).done)
 
+$(firstword $(ECO_STAMPS)): $(FLOW_RESULTS)/5_1_grt.odb
+$(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),\
+  $(eval $(FLOW_RESULTS)/5_2_route_eco$(round).done: $(FLOW_RESULTS)/5_2_route_eco$(word $(round),0 $(ECO_ROUNDS)).done))
+
+$(FLOW_RESULTS)/5_2_route_eco%.done:
+	$(MAKE) flow-route-eco ECO_ROUND=$*
+	touch $@
+
+# The flow's fill and finish stages then run on the result of the last round.
 flow-final: flow-route
-	previous=$(FLOW_RESULTS)/5_1_grt.odb; \
-	for round in $(ECO_ROUNDS); do \
-	  stamp=$(FLOW_RESULTS)/5_2_route_eco$$round.done; \
-	  if [ ! $$stamp -nt $$previous ]; then \
-	    $(MAKE) flow-route-eco ECO_ROUND=$$round || exit 1; \
-	    touch $$stamp; \
-	  fi; \
-	  previous=$$stamp; \
-	done
+	$(MAKE) $(ECO_STAMPS)
 	$(ORFS) finish
 	$(RESTAMP_RECORD)
 

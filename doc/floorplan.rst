@@ -19,19 +19,25 @@ Taps (``tapvpwrvgnd_1``, 0.46 um wide, every 28 um of each row at a distance of 
     A = (C + M (1 - t)) / (0.45 - t)
 
 and the width is the square root of 1.6 A, rounded to the 0.46 um site, with the height rounded to the 2.72 um row.
-C includes the growth of every flop to its scan twin (``sdfxtp_1`` is 6.26 um2 larger than ``dfxtp_1``), because the
-floorplan swaps them before placement. Without it, the first routed pass started at 46.0% instead of 45%.
+C is the synthesized cell area plus the growth of every flop to its scan twin (``sdfxtp_1`` is 6.26 um2 larger than
+``dfxtp_1``), because the floorplan swaps them before placement. Without it, the first routed pass started at 46.0%
+instead of 45%.
+
+The figures below come from the synthesis of RTL c9eb705 in route-8's build, whose core-size step printed the same
+cells, macros, taps and core. A is 7,212,822 um2, which gives 3,397.13 x 2,123.23 um before rounding, so the core is
+7,385 sites wide and 781 rows high.
 
 =====================================  ==================
 Item                                   Value
 =====================================  ==================
-cell area C (synthesis, RTL 07b0b60)   528,047 um2
-scan twins (13,032 flops)              81,528 um2
+cells, the chip area less M            446,039 um2
+scan twins (10,736 ``dfxtp_1``)        67,164 um2
+cell area C                            513,203 um2
 macro area M (8 x 2 KB, 2 x 1 KB)      2,657,733 um2
-taps, from t                           78,558 um2
-core                                   3,449.08 x 2,156.96 um
+core                                   3,397.10 x 2,124.32 um
+taps, t of the core outside M          74,894 um2
 margin to the die (x, y)               20.24, 21.76 um
-die                                    3,489.56 x 2,200.48 um
+die                                    3,437.58 x 2,167.84 um
 =====================================  ==================
 
 The y margin is eight rows, because the floorplan snaps the core to the row grid. The pins sit on the die edge and
@@ -96,7 +102,7 @@ takes at hand-off.
 Edge   Layer       Pins   Spacing
 =====  ==========  =====  =============================================
 south  met2        221    even over the core width, about 15.4 um
-west   met3        102    even over the core height, about 20.9 um
+west   met3        102    even over the core height, about 20.8 um
 =====  ==========  =====  =============================================
 
 ``flow/scripts/pins.tcl`` places them as FIXED pins during the floorplan, on the nearest routing track, and fails

@@ -18,10 +18,10 @@ of its edge (``flow/scripts/pins.tcl``). Within a bus bit 0 comes first along th
 ``flow/pin_order.txt``, which travels with the hand-off, and the south order is the one the fabric neighbor takes.
 
 =====  =====  =====  ==============  ===================  ===============================================
-Edge   Layer  Pins   Pin shape (um)  Pitch (um, route-2)  First and last pin centre (um, route-2)
+Edge   Layer  Pins   Pin shape (um)  Pitch (um, route-8)  First and last pin centre (um, route-8)
 =====  =====  =====  ==============  ===================  ===============================================
-south  met2   221    0.28 x 1.0      15.18 to 15.64       x = 27.83 and 3,461.73, at y = 0
-west   met3   102    1.0 x 0.30      21.08 to 21.76       y = 32.30 and 2,168.18, at x = 0
+south  met2   221    0.28 x 1.0      15.18 to 15.64       x = 27.83 and 3,409.75, at y = 0.5
+west   met3   102    1.0 x 0.30      20.40 to 21.08       y = 32.30 and 2,135.54, at x = 0.5
 =====  =====  =====  ==============  ===================  ===============================================
 
 The pitch is a whole number of tracks (0.46 um on met2, 0.68 um on met3), so it varies by one track along the edge.

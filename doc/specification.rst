@@ -22,7 +22,9 @@ D = 8 x floor(1536 / (8 x CIRCUITS)) words of 64 bits (64 words, 512 B or 2 ms o
 The plan estimated 38,000 cells at 32 circuits. Synthesis of the full RTL gave 70,877 cells at 32 circuits and 59,904
 at 24 (runs, record 02), so the size parameter is set to 24, the accepted value nearest the planned size. The planned
 size is corrected to the synthesized count at 24: 60,098 cells, 10,736 of them flops (run place-8, RTL c9eb705, the
-flow's settings). The locked limit allows 1.5 times its planned figure in the synthesized netlist.
+flow's settings). The locked limits carry 76,000 cells as the planned figure, twice the first planned 38,000 and
+1.26 times the corrected 60,098. Sign-off's size check allows 1.5 times that figure (114,000 logic cells, buffers and
+ties aside) in the synthesized netlist, which held 56,405 at route-8.
 
 ==========================  ==============  ============  ==========================================================
 Unit                        Plan (cells)    Synthesis     Main cost
@@ -156,6 +158,24 @@ the old words are written back and placed in the forwarding register, and no fre
 update 7 cycles later takes its state from the forwarding register. The 48-bit integrator add with saturation and the
 forwarding select is one cycle, written as a parallel-prefix adder. The product u x frames is formed in its own cycle
 ahead of the reference subtraction.
+
+Clear during an update. An enable's clear of a circuit does not stop the schedule of an update of that circuit in
+flight: its reads at edges 1 to 3 and its writes at edges 5 to 8 go on, and the packet's end decides the rest. The
+last beat reaches the reassembler at edge L, and the packet's outcome (counters, context write-back and the end to the
+ACR) is presented in cycle L + 1.
+
+===============  ================================  ===============================  ==========================
+Clear in cycle   Packet                            ACR state                        Frequency word
+===============  ================================  ===============================  ==========================
+up to L          dropped, RX_DROPPED + 1           undone as for a malformed end    none
+L + 1            dropped, RX_DROPPED + 1           the update's writes stand        none
+L + 2 or later   counted by its class              writes still due land            sent as scheduled
+===============  ================================  ===============================  ==========================
+
+The words that stand after a clear in cycle L + 1 are never read. The clear sets I = 0, so the circuit's next update
+reads zero for both integrator words, and it ends the acquisition, so that update re-centres and loads the window
+count, the minimum and the reference from its own delay. A clear in the cycle of a commit of the same circuit keeps
+the I = 0 flag for the next update.
 
 A header that fails its checks, or a classification other than accepted, ends the update before any write, and its
 remaining read slots are given up at once. The ACR's window word is read one edge before the verdict and its other

@@ -3,19 +3,20 @@
 
 The flow's makefiles decide by dates, so a checkout laid anew (every file dated now) over a kept build/ would make
 them redo the flow from synthesis. This script ties the results of one flow variant to the content of the committed
-flow inputs instead:
+inputs of each stage instead:
 
-  restamp.py record RECORD DIRS...  after a flow target: writes the inputs' SHA-256 and the order of the files
-                                    under DIRS to RECORD, by their paths in the repository
-  restamp.py restore RECORD         before a flow target: if the inputs' SHA-256 is the recorded one, dates the
-                                    recorded files now, in their recorded order, so that no stage runs again
+  restamp.py record KIND RECORD DIRS...  after a flow target: writes each stage's input digest and the order of the
+                                         files under DIRS to RECORD, by their paths in the repository
+  restamp.py restore KIND RECORD         before a flow target: dates the files of every stage whose inputs are
+                                         unchanged now, in their recorded order, and the files of the first changed
+                                         stage and of every later one at the epoch, so that the flow is redone from
+                                         the stage that the change concerns
 
-If the content differs, restore changes nothing and says so, and the makefiles decide by dates as before: a changed
-input then redoes the flow from the stage that its date reaches (from synthesis, in a checkout laid anew). The inputs
-are every committed file under rtl/, sdc/, flow/ and scripts/, the makefiles, and the flow's install (the content
-of $FLOW_HOME's makefile, scripts and sky130hd platform, and the sizes of the OpenROAD and Yosys binaries); a change
-to any of them counts for every stage.
+KIND is 'flow' (the flow from synthesis to GDS) or 'eco' (a functional ECO on the flow's final database). A stage's
+digest covers its own inputs and those of every stage before it. Files under DIRS belong to the stage that their name
+prefix gives, and a file without a known prefix to the stage of the file written before it.
 """
+import fnmatch
 import hashlib
 import os
 import subprocess
@@ -24,28 +25,72 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# STAGES
+# The first stage also takes the flow's install and every committed file under flow/ that no stage names.
+FLOW_STAGES = [
+    ("synth", ("1_",),
+     ["rtl/*", "sdc/*", "flow/config.mk", "flow/scripts/synth_keep_states.tcl",
+      "scripts/approved_cells.tcl", "scripts/sram_views.tcl"]),
+    ("floorplan", ("2_", "core_area", "power_sources"),
+     ["flow/scripts/core_size.tcl", "flow/scripts/pins.tcl", "flow/pin_order.txt", "flow/scripts/macros.tcl",
+      "flow/scripts/tapcell.tcl", "flow/scripts/pdn.tcl", "flow/scripts/power_sources.tcl",
+      "flow/scripts/scan_replace.tcl"]),
+    ("place", ("3_",),
+     ["flow/scripts/scan_stitch.tcl", "flow/scripts/supplies.tcl", "flow/scripts/trace.tcl",
+      "flow/scripts/padding.tcl", "flow/scripts/place_repair.tcl", "flow/scripts/approved_swap.tcl",
+      "flow/scripts/check_place.tcl", "scripts/check_floorplan.tcl"]),
+    ("cts", ("4_",),
+     ["flow/scripts/pre_cts.tcl", "flow/scripts/gate_clones.tcl", "flow/scripts/clusters.tcl",
+      "flow/scripts/scan_enable_tree.tcl", "flow/scripts/post_cts.tcl", "flow/scripts/sram_branches.tcl",
+      "flow/scripts/sram_clocks.tcl", "scripts/clock_arrivals.tcl"]),
+    ("grt", ("5_1_",),
+     ["flow/scripts/pre_grt.tcl", "flow/scripts/post_grt.tcl"]),
+    # The ECO rounds rewrite the routed database, so they belong to the routing stage.
+    ("route", ("5_2_", "maze", "route.guide", "congestion", "drt_"),
+     ["flow/route_eco.mk", "flow/scripts/route_eco.tcl", "flow/scripts/eco_clock_slew.tcl",
+      "flow/scripts/eco_port_skew.tcl", "flow/scripts/eco_slow_drivers.tcl", "flow/scripts/route_cleanup.tcl",
+      "scripts/handoff/spef.tcl"]),
+    ("finish", ("5_3_", "5_route", "6_"), []),
+]
 
-def inputs_digest():
-    listed = subprocess.run(["git", "ls-files", "-z", "rtl", "sdc", "flow", "scripts", "Makefile", "flow.mk"],
+# The ECO starts from the flow's final database, so its first stage after synthesis takes every input of the flow.
+ECO_STAGES = [
+    ("synth", ("1_",),
+     ["rtl/*", "eco/*.patch", "sdc/*", "flow/config.mk", "flow/scripts/synth_keep_states.tcl",
+      "scripts/approved_cells.tcl", "scripts/sram_views.tcl"]),
+    ("eco", ("2_", "3_", "4_", "5_1_", "5_2_", "eco_", "start"),
+     ["flow/*", "flow/scripts/*", "scripts/*.tcl", "scripts/handoff/spef.tcl", "scripts/eco_diff.py"]),
+    ("finish", ("5_3_", "5_route", "6_"), []),
+]
+
+KINDS = {"flow": FLOW_STAGES, "eco": ECO_STAGES}
+
+
+def committed_files():
+    listed = subprocess.run(["git", "ls-files", "-z", "rtl", "sdc", "flow", "scripts", "eco"],
                             cwd=ROOT, capture_output=True)
     if listed.returncode == 0:
         paths = sorted(path.decode() for path in listed.stdout.split(b"\0") if path)
     else:
         # Outside a git checkout (or one that git refuses to read), the same folders are walked, caches aside.
         print("restamp: git lists no files here, so the input folders are walked")
-        paths = [name for name in ("Makefile", "flow.mk") if os.path.isfile(os.path.join(ROOT, name))]
-        for top in ("rtl", "sdc", "flow", "scripts"):
+        paths = []
+        for top in ("rtl", "sdc", "flow", "scripts", "eco"):
             for folder, folders, names in os.walk(os.path.join(ROOT, top)):
                 folders[:] = [name for name in folders if name != "__pycache__"]
                 paths.extend(os.path.relpath(os.path.join(folder, name), ROOT) for name in names)
         paths.sort()
     if not paths:
         sys.exit("restamp: no committed inputs found")
-    digest = hashlib.sha256()
-    for path in paths:
-        digest.update(path.encode() + b"\0")
-        with open(os.path.join(ROOT, path), "rb") as handle:
-            digest.update(hashlib.sha256(handle.read()).digest())
+    return paths
+
+
+def file_digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).digest()
+
+
+def install_digest(digest):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         sys.exit("restamp: FLOW_HOME is not set")
@@ -55,14 +100,41 @@ def inputs_digest():
             flow_files.extend(os.path.join(folder, name) for name in names)
     for path in sorted(flow_files):
         if os.path.isfile(path):
-            with open(path, "rb") as handle:
-                digest.update(os.path.relpath(path, flow_home).encode() + hashlib.sha256(handle.read()).digest())
+            digest.update(os.path.relpath(path, flow_home).encode() + file_digest(path))
     for tool in ("openroad", "yosys"):
         found = subprocess.run(["bash", "-c", f"command -v {tool}"], capture_output=True, text=True).stdout.strip()
         if not found:
             sys.exit(f"restamp: {tool} not found")
         digest.update(tool.encode() + b" " + str(os.path.getsize(os.path.realpath(found))).encode())
-    return digest.hexdigest()
+
+
+def stage_digests(stages):
+    """Cumulative digest of each stage's inputs, in flow order."""
+    paths = committed_files()
+    owner = {}
+    for path in paths:
+        for index, (_, _, patterns) in enumerate(stages):
+            if any(fnmatch.fnmatch(path, pattern) for pattern in patterns):
+                owner.setdefault(path, index)
+    for path in paths:
+        if path.startswith("flow/") and path not in owner:
+            owner[path] = 0
+    digest = hashlib.sha256()
+    install_digest(digest)
+    digests = []
+    for index, (name, _, _) in enumerate(stages):
+        for path in paths:
+            if owner.get(path) == index:
+                digest.update(path.encode() + b"\0" + file_digest(os.path.join(ROOT, path)))
+        digests.append((name, digest.hexdigest()))
+    return digests
+
+
+def stage_of(name, stages, current):
+    for index, (_, prefixes, _) in enumerate(stages):
+        if os.path.basename(name).startswith(prefixes):
+            return index
+    return current
 
 
 def result_files(directory):
@@ -75,8 +147,8 @@ def result_files(directory):
     return files
 
 
-def record(record_path, directories):
-    digest = inputs_digest()
+def record(kind, record_path, directories):
+    stages = KINDS[kind]
     files = []
     for directory in directories:
         if os.path.isdir(directory):
@@ -84,38 +156,59 @@ def record(record_path, directories):
     files = [path for path in files if os.path.abspath(path) != os.path.abspath(record_path)]
     files.sort(key=lambda path: os.stat(path).st_mtime_ns)
     with open(record_path, "w") as handle:
-        handle.write(digest + "\n")
+        for name, digest in stage_digests(stages):
+            handle.write(f"stage {name} {digest}\n")
+        current = 0
         for path in files:
-            handle.write(os.path.relpath(os.path.abspath(path), ROOT) + "\n")
+            current = stage_of(path, stages, current)
+            handle.write(f"{stages[current][0]} {os.path.relpath(os.path.abspath(path), ROOT)}\n")
     print(f"restamp: recorded the order of {len(files)} files in {record_path}")
 
 
-def restore(record_path):
+def restore(kind, record_path):
+    stages = KINDS[kind]
     if not os.path.exists(record_path):
         print(f"restamp: no {record_path}; the makefiles decide by dates")
         return
     with open(record_path) as handle:
         lines = handle.read().splitlines()
-    if not lines or lines[0] != inputs_digest():
-        print(f"restamp: the inputs changed since {record_path} was written; the makefiles decide by dates")
+    recorded = [line.split()[1:] for line in lines if line.startswith("stage ")]
+    files = [line.split(" ", 1) for line in lines if not line.startswith("stage ")]
+    names = [name for name, _ in stages]
+    if [name for name, _ in recorded] != names:
+        print(f"restamp: {record_path} lists other stages; the makefiles decide by dates")
         return
+    changed = len(names)
+    for index, ((name, digest), (_, now_digest)) in enumerate(zip(recorded, stage_digests(stages))):
+        if digest != now_digest:
+            changed = index
+            break
     now = time.time()
-    count = 0
-    for step, name in enumerate(lines[1:]):
+    kept = 0
+    redone = 0
+    for step, (stage, name) in enumerate(files):
         target = os.path.join(ROOT, name)
         if not os.path.exists(target):
             continue
-        # Each file 1 ms after the one before it, from now on, keeps the recorded order.
-        stamp = now + step / 1000.0
+        if names.index(stage) < changed:
+            # Each file 1 ms after the one before it, from now on, keeps the recorded order.
+            stamp = now + step / 1000.0
+            kept += 1
+        else:
+            stamp = 1.0 + step / 1000.0
+            redone += 1
         os.utime(target, (stamp, stamp))
-        count += 1
-    print(f"restamp: inputs unchanged, {count} files dated now in their recorded order")
+    if changed < len(names):
+        print(f"restamp: inputs of stage {names[changed]} changed; {kept} files dated now, {redone} files of "
+              f"{names[changed]} and later dated at the epoch, so the flow is redone from {names[changed]}")
+    else:
+        print(f"restamp: inputs unchanged, {kept} files dated now in their recorded order")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) >= 4 and sys.argv[1] == "record":
-        record(sys.argv[2], sys.argv[3:])
-    elif len(sys.argv) == 3 and sys.argv[1] == "restore":
-        restore(sys.argv[2])
+    if len(sys.argv) >= 5 and sys.argv[1] == "record" and sys.argv[2] in KINDS:
+        record(sys.argv[2], sys.argv[3], sys.argv[4:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "restore" and sys.argv[2] in KINDS:
+        restore(sys.argv[2], sys.argv[3])
     else:
         sys.exit(__doc__)

@@ -1,0 +1,85 @@
+ECO 1: no frequency word from a cleared packet
+==============================================
+
+Release 1.0 sends the ACR frequency word of a packet whose circuit is cleared by an enable in the cycle after the
+packet's last beat, although it counts that packet in RX_DROPPED. The specification drops such a packet with no
+effect on the ACR (Egress pipeline), so the NCO bank of the neighbor takes a word from a packet that the block itself
+counts as dropped. ECO 1 corrects this on release 1.0's signed-off layout and is released as 1.1.
+
+Change
+------
+
+The reassembler registers the packet's end at its last beat (edge L) and presents it to the ACR in cycle L + 1. A
+clear up to edge L makes that end malformed, so the ACR undoes the update and sends nothing. A clear in cycle L + 1
+reaches the reassembler's outcome logic in time to count the packet as dropped, but the ACR had already taken the good
+end and sent the word. The patch (``eco/ces_acr.patch``) blocks the word when the enable's clear of the update's
+circuit comes in the cycle of the good end::
+
+    assign end_cleared = circuit_clear[circuit];
+    assign send        = committed && good_end && window_done && !end_cleared;
+
+The update's writes are left as they are. They are never read, because the clear also sets I = 0 and ends the
+acquisition, so the circuit's next update re-centres and loads every other word from its own delay. An undo as for a
+malformed end would have needed the end cycle's clear in the undo and forwarding logic as well. The specification's
+Egress pipeline section now gives the outcome of a clear in every cycle of an update.
+
+The testbench case ``+test=clear_packet +seed=17`` (``eco/tb.patch``) moves the clear over every cycle from the
+header to four cycles after the last beat and checks the counters, the frequency words and the circuit's next
+packets. It fails on the frozen RTL and passes on the patched RTL (runs, record 17).
+
+Method
+------
+
+The frozen ``rtl/``, ``tb/``, ``sdc/`` and ``flow/`` still build release 1.0 (flow variant ``base``). The ECO is the
+flow variant ``eco1``, made by ``eco.mk`` from that variant's final database:
+
+1. ``eco-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco1`` and applies the patches.
+2. ``eco-synth`` synthesizes the patched RTL with the flow's own settings.
+3. ``eco-plan`` (``scripts/eco_diff.py``) compares the two synthesized netlists. ABC maps the changed module anew,
+   so nets are compared both by structure and by their values under the same random register and port values.
+   A register input whose value differs has changed. The fan-in cone of each changed input is copied from the
+   patched netlist until it meets a net that the frozen netlist also has.
+4. ``eco-route`` (``flow/scripts/eco_netlist.tcl``) opens release 1.0's final database, adds the copied gates,
+   moves the changed register pins to them and removes the gates left without a load. Each new gate starts at the
+   mean position of the cells it connects to. Filler cells within 10 um give way, every other cell is locked, and
+   detailed placement legalizes only the new gates. The nets whose cells changed lose their wires and are routed
+   again (incremental global route, then detailed route and antenna repair). The scan chains are not touched,
+   since no register is added or removed.
+5. ``eco-final`` runs the flow's fill, report and GDS steps on the result.
+
+``signoff/ces_top_eco1.toml`` includes the locked limits unchanged, names the patched RTL (``eco/design.json``) and
+the resynthesized netlist, and compares the result with release 1.0's final database in its ``[frozen]`` table.
+
+Size and targets
+----------------
+
+The plan of ``eco-plan`` (before any layout run) gives the size of the change:
+
+==============================================  =======
+Item                                            Count
+==============================================  =======
+register inputs whose logic changed             41
+gates copied from the patched netlist           161
+new nets (the copied gates' outputs)            161
+frozen nets that gain a load                    155
+synthesized gates expected to lose every load   136
+==============================================  =======
+
+The 41 registers are ``freq_valid``, ``freq_word[31:0]``, ``freq_circuit[4:0]``, ``send_armed`` and
+``send_wait[1:0]`` of ``u_acr``. Each moves its D pin, which is why the copy is larger than the two gates that the
+RTL adds: every changed register has its own enable and reset gates, and the new ``circuit_clear[circuit]`` select
+needs a 24-way AND-OR tree.
+
+The frozen targets follow from the plan:
+
+=================  =====  ==================================================================================
+Figure             Bound  Derivation
+=================  =====  ==================================================================================
+cells_added        161    the copied gates, nothing else (no repair runs on the ECO)
+cells_removed      272    the 136 gates expected to lose every load, and as many buffers that the flow's
+                          repair had put on the same nets
+cells_moved        0      every existing cell is locked during legalization
+cells_resized      0      no cell is resized
+nets_rerouted      650    161 new nets, 155 nets that gain a load, 41 nets that lose a register pin, and the
+                          input nets of the removed gates (at most two per gate outside the 41 above)
+=================  =====  ==================================================================================
