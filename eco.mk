@@ -13,10 +13,10 @@ ECO_RTL_FILES = $(ECO_WORK)/rtl/ces_pkg.sv $(filter-out $(ECO_WORK)/rtl/ces_pkg.
 ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(ECO_NAME) \
 	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))"
 ECO_SS_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# New paths are sized to this setup slack (ns) at placement estimates, where it can be reached.
+ECO_SETUP_MARGIN ?= 0.3
 ECO_JSON = read_liberty -lib $(ECO_SS_LIB); $(foreach lib,$(wildcard build/flow/sram/*.lib),read_liberty -lib $(lib);)
 
-# Legalization may clear filler cells this far (um) from each new cell's start point.
-ECO_FILL_WINDOW ?= 10
 
 ECO_RECORD = build/flow/restamp_$(ECO_NAME)_eco.txt
 ECO_RESTAMP_DIRS = $(ECO_WORK) \
@@ -65,7 +65,7 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_WORK)/eco_plan.tcl $(ECO_BASE)/6_final.odb f
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_netlist.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	    ECO_PLAN=$(CURDIR)/$(ECO_WORK)/eco_plan.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) \
+	    ECO_PLAN=$(CURDIR)/$(ECO_WORK)/eco_plan.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPORT=1 \
 	    ECO_END_ITERATION=$(ECO_END_ITERATION)
 
 eco-route: $(ECO_RESULTS)/5_2_route.odb
@@ -75,7 +75,7 @@ eco-route: $(ECO_RESULTS)/5_2_route.odb
 # the ECO replaces) are not made.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb
 	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ECO_ORFS) do-gds-merged
+	$(ECO_ORFS) do-klayout_tech do-klayout do-gds-merged
 	cp $(ECO_RESULTS)/6_1_merged.gds $@
 	python3 scripts/restamp.py record eco $(ECO_RECORD) $(ECO_RESTAMP_DIRS)
 
@@ -88,3 +88,10 @@ eco-signoff: eco-final
 # The starting utilization is release 1.0's, since the ECO keeps its floorplan.
 eco-final-checks:
 	$(MAKE) final-checks FLOW_VARIANT=$(ECO_NAME) UTILIZATION_DATABASE=$(ECO_BASE)/2_floorplan.odb
+
+# HAND-OFF
+# The views of release 1.1, from the ECO's final database, in a folder of their own.
+.PHONY: eco-handoff
+
+eco-handoff: eco-final
+	$(MAKE) handoff FLOW_VARIANT=$(ECO_NAME) HANDOFF=build/handoff_$(ECO_NAME)

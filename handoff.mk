@@ -1,6 +1,6 @@
 .PHONY: handoff handoff-views handoff-fault handoff-source
 
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_SCRIPTS = scripts/handoff

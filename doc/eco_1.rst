@@ -41,10 +41,14 @@ flow variant ``eco1``, made by ``eco.mk`` from that variant's final database:
    patched netlist until it meets a net that the frozen netlist also has.
 4. ``eco-route`` (``flow/scripts/eco_netlist.tcl``) opens release 1.0's final database, adds the copied gates,
    moves the changed register pins to them and removes the gates left without a load. Each new gate starts at the
-   mean position of the cells it connects to. Filler cells within 10 um give way, every other cell is locked, and
-   detailed placement legalizes only the new gates. The nets whose cells changed lose their wires and are routed
-   again (incremental global route, then detailed route and antenna repair). The scan chains are not touched,
-   since no register is added or removed.
+   mean of one point per net: the other new cells on a new net, and the nearest existing pin on an existing net,
+   which is routed again as one tree. The copied gates are synthesized at their smallest size, so the new gates and
+   nets are then repaired (buffers for slew and capacitance, sizes for setup) with every existing cell and every
+   net that touches no new gate held don't-touch. The filler cells are taken out and every other cell is locked,
+   so detailed placement legalizes only the new cells. The nets whose cells changed lose their wires and are routed
+   again (incremental global route, then detailed route and antenna repair). Each filler cell is then put back
+   under its own name where no new cell has taken its sites. The scan chains are not touched, since no register is
+   added or removed.
 5. ``eco-final`` runs the flow's fill, report and GDS steps on the result.
 
 ``signoff/ces_top_eco1.toml`` includes the locked limits unchanged, names the patched RTL (``eco/design.json``) and
@@ -75,11 +79,21 @@ The frozen targets follow from the plan:
 =================  =====  ==================================================================================
 Figure             Bound  Derivation
 =================  =====  ==================================================================================
-cells_added        161    the copied gates, nothing else (no repair runs on the ECO)
+cells_added        322    the 161 copied gates, and at most one repair buffer or antenna diode for each of
+                          their 161 nets
 cells_removed      272    the 136 gates expected to lose every load, and as many buffers that the flow's
                           repair had put on the same nets
 cells_moved        0      every existing cell is locked during legalization
-cells_resized      0      no cell is resized
-nets_rerouted      650    161 new nets, 155 nets that gain a load, 41 nets that lose a register pin, and the
-                          input nets of the removed gates (at most two per gate outside the 41 above)
+cells_resized      0      existing cells are held don't-touch during repair
+nets_rerouted      850    161 new nets and at most 161 buffered ones, 155 nets that gain a load, 41 nets
+                          that lose a register pin, and the input nets of the removed gates (at most two per
+                          gate)
 =================  =====  ==================================================================================
+
+A filler cell whose sites a new cell takes is not put back, and the flow's fill step fills what is left of its
+gap. Those filler cells carry no logic and are named in the ``except`` entry of the ``[frozen]`` table with that
+reason.
+
+Setup margin. Release 1.0 signed off with +0.0017 ns at ss, so the new paths must not become the worst ones. They
+are judged at ss on placement estimates before routing (``eco_placed_paths.rpt``), where the ECO stage sizes them to
+at least ``ECO_SETUP_MARGIN`` (0.3 ns) where it can, and after routing by sign-off.

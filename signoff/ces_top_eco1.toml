@@ -20,6 +20,28 @@ gds = "build/flow/results/sky130hd/ces_top/$variant/6_final.gds"
 start = "build/flow/results/sky130hd/ces_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
+# ECO TARGETS
+# Derived from the plan of the netlist change (ECO 1 note, Size and targets).
+[[goal]]
+figure = "cells_added"
+max = 322
+
+[[goal]]
+figure = "cells_removed"
+max = 272
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 850
+
 # MODES
 [[mode]]
 name = "func"

@@ -194,9 +194,53 @@ while {[llength $work] > 0} {
 puts "eco_netlist: [llength $removed] dead gates removed: [lsort $removed]"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells that it connects to, repeated so that chains of new cells settle
-# between their ends. Filler cells give way within a window around each start point, and every other cell is locked
-# during legalization, so no existing cell moves.
+# Each new cell starts at the mean of one point per net: the mean of the other cells on a new net, and the existing
+# pin nearest to the cell on an existing net, since such a net is routed again as one tree and a new load joins it
+# where it already runs. The means are repeated so that chains of new cells settle between their ends. Filler cells
+# give way within a window around each start point, and every other cell is locked during legalization, so no
+# existing cell moves.
+set added_set [dict create]
+foreach inst $added { dict set added_set [$inst getName] 1 }
+
+proc net_point {inst net} {
+  lassign [$inst getLocation] here_x here_y
+  set old_pins {}
+  set new_pins {}
+  foreach other [$net getITerms] {
+    set owner [$other getInst]
+    if {$owner eq $inst} continue
+    set status [$owner getPlacementStatus]
+    if {$status eq "NONE" || $status eq "UNPLACED"} continue
+    if {[dict exists $::added_set [$owner getName]]} {
+      lappend new_pins [$owner getLocation]
+    } else {
+      lappend old_pins [$owner getLocation]
+    }
+  }
+  if {[llength $old_pins] > 0} {
+    set best {}
+    set best_distance -1
+    foreach point $old_pins {
+      lassign $point x y
+      set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  if {[llength $new_pins] == 0} { return {} }
+  set sum_x 0
+  set sum_y 0
+  foreach point $new_pins {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $new_pins]}] [expr {$sum_y / [llength $new_pins]}]]
+}
+
 proc neighbour_mean {inst} {
   set sum_x 0
   set sum_y 0
@@ -204,32 +248,36 @@ proc neighbour_mean {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach other [$net getITerms] {
-      set owner [$other getInst]
-      if {$owner eq $inst || [$owner getPlacementStatus] eq "NONE" || [$owner getPlacementStatus] eq "UNPLACED"} {
-        continue
-      }
-      lassign [$owner getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
+    set point [net_point $inst $net]
+    if {$point eq {}} continue
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
   }
   if {$count == 0} { return {} }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-foreach pass {1 2 3 4} {
+# The first pass starts every cell at the register that it feeds or at the centre of the changed registers.
+set sink_x 0
+set sink_y 0
+foreach pin $moved_sinks {
+  lassign [[$block findInst [file dirname $pin]] getLocation] x y
+  incr sink_x $x
+  incr sink_y $y
+}
+set sink_x [expr {$sink_x / [llength $moved_sinks]}]
+set sink_y [expr {$sink_y / [llength $moved_sinks]}]
+foreach inst $added {
+  $inst setLocation $sink_x $sink_y
+  $inst setPlacementStatus PLACED
+}
+foreach pass {1 2 3 4 5 6 7 8} {
   foreach inst $added {
     set point [neighbour_mean $inst]
     if {$point eq {}} continue
     $inst setLocation {*}$point
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $added {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    error "eco_netlist: [$inst getName] has no placed neighbour"
   }
 }
 
@@ -270,8 +318,28 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 log_cmd repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Repair may have sized an existing load, which would then overlap its locked neighbours, so each such cell gets its
+# own master back. Setup is then repaired by sizing the new cells alone, every existing cell held.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set master [lindex [dict get $before $name] 0]
+  if {$master ne [[$inst getMaster] getName]} {
+    $inst swapMaster [$db findMaster $master]
+    incr restored
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $name
+  }
+}
+puts "eco_netlist: $restored existing cells given their own masters back after repair_design"
+# Delay cells would only slow these paths, so sizing leaves them out.
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 source [file join [file dirname [info script]] approved_swap.tcl]
 foreach name $held_insts {
   [$block findInst $name] setDoNotTouch 0
@@ -299,41 +367,54 @@ foreach inst [$block getInsts] {
 }
 puts "eco_netlist: [llength $added] new cells after repair"
 
-set window [expr {int($::env(ECO_FILL_WINDOW) * [$block getDbUnitsPerMicron])}]
-set fill_cells {}
-foreach other [$block getInsts] {
-  if {[string match "sky130_fd_sc_hd__fill_*" [[$other getMaster] getName]]} {
-    lappend fill_cells $other
+# FILLER CELLS
+# Legalization and antenna repair need the filler cells out of the rows. Each is kept by name, master, place and
+# orientation and put back at the end where no new cell or diode has taken its sites, so the rest stay as they were.
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 }
-set fillers 0
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  set kept {}
-  foreach other $fill_cells {
-    lassign [$other getLocation] fill_x fill_y
-    if {abs($fill_x - $x) <= $window && abs($fill_y - $y) <= $window} {
-      odb::dbInst_destroy $other
-      incr fillers
-    } else {
-      lappend kept $other
+log_cmd remove_fillers
+puts "eco_netlist: [llength $fillers] filler cells taken out"
+
+set added_set [dict create]
+foreach inst $added { dict set added_set [$inst getName] 1 }
+
+proc legalize {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::added_set [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  set fill_cells $kept
-}
-puts "eco_netlist: $fillers filler cells removed around the new cells"
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+legalize
+
+# The new cells are sized once more at their legal places, every existing cell held, and legalized again.
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added_set [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
 }
+estimate_parasitics -placement
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+source [file join [file dirname [info script]] approved_swap.tcl]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+legalize
+
 if {[catch {check_placement -verbose}]} {
   puts "eco_netlist: padding check failed (listed above); placement checked again without padding"
   set_placement_padding -global -left 0 -right 0
@@ -394,4 +475,39 @@ if {![design_is_routed]} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco-failed.odb
   error "design has unrouted nets"
 }
+# Filler cells back where their sites are still free
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set dropped {}
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  set width [[$db findMaster $master] getWidth]
+  set free 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} {
+    lappend dropped $name
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+global_connect
+puts "eco_netlist: $restored filler cells put back, [llength $dropped] gave their sites to new cells: [lsort $dropped]"
+
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
