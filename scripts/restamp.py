@@ -13,7 +13,8 @@ inputs of each stage instead:
                                          the stage that the change concerns
 
 KIND is 'flow' (the flow from synthesis to GDS) or 'eco' (a functional ECO on the flow's final database). A stage's
-digest covers its own inputs and those of every stage before it. Files under DIRS belong to the stage that their name
+digest covers its own inputs and those of every stage before it, and a committed file under flow/ that no stage of
+the flow names counts for synthesis. Files under DIRS belong to the stage that their name
 prefix gives, and a file without a known prefix to the stage of the file written before it.
 """
 import fnmatch
@@ -53,15 +54,20 @@ FLOW_STAGES = [
     ("finish", ("5_3_", "5_route", "6_"), []),
 ]
 
-# The ECO starts from the flow's final database, so its first stage after synthesis takes every input of the flow.
+# The ECO starts from the flow's final database, whose own record and date stand for the flow's inputs, so only its
+# own scripts and patches count here.
 ECO_STAGES = [
     ("synth", ("1_",),
      ["rtl/*", "eco/*.patch", "sdc/*", "flow/config.mk", "flow/scripts/synth_keep_states.tcl",
       "scripts/approved_cells.tcl", "scripts/sram_views.tcl"]),
     ("eco", ("2_", "3_", "4_", "5_1_", "5_2_", "eco_", "start"),
-     ["flow/*", "flow/scripts/*", "scripts/*.tcl", "scripts/handoff/spef.tcl", "scripts/eco_diff.py"]),
+     ["scripts/eco_diff.py", "flow/scripts/eco_netlist.tcl", "flow/scripts/pre_grt.tcl", "flow/scripts/padding.tcl",
+      "flow/scripts/approved_swap.tcl"]),
     ("finish", ("5_3_", "5_route", "6_"), []),
 ]
+
+# Files that only the ECO reads are no input of the flow.
+ECO_ONLY = ["flow/scripts/eco_netlist.tcl"]
 
 KINDS = {"flow": FLOW_STAGES, "eco": ECO_STAGES}
 
@@ -116,9 +122,10 @@ def stage_digests(stages):
         for index, (_, _, patterns) in enumerate(stages):
             if any(fnmatch.fnmatch(path, pattern) for pattern in patterns):
                 owner.setdefault(path, index)
-    for path in paths:
-        if path.startswith("flow/") and path not in owner:
-            owner[path] = 0
+    if stages is FLOW_STAGES:
+        for path in paths:
+            if path.startswith("flow/") and path not in owner and path not in ECO_ONLY:
+                owner[path] = 0
     digest = hashlib.sha256()
     install_digest(digest)
     digests = []
@@ -174,7 +181,7 @@ def restore(kind, record_path):
         lines = handle.read().splitlines()
     recorded = [line.split()[1:] for line in lines if line.startswith("stage ")]
     files = [line.split(" ", 1) for line in lines if not line.startswith("stage ")]
-    names = [name for name, _ in stages]
+    names = [stage[0] for stage in stages]
     if [name for name, _ in recorded] != names:
         print(f"restamp: {record_path} lists other stages; the makefiles decide by dates")
         return
