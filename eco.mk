@@ -13,8 +13,11 @@ ECO_RTL_FILES = $(ECO_WORK)/rtl/ces_pkg.sv $(filter-out $(ECO_WORK)/rtl/ces_pkg.
 ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(ECO_NAME) \
 	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))"
 ECO_SS_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-# New paths are sized to this setup slack (ns) at placement estimates, where it can be reached.
+# Repair margins of the new logic: setup slack (ns), and the share (%) of the slew and capacitance limits kept free
+# for the wires that detailed routing adds to the estimates.
 ECO_SETUP_MARGIN ?= 0.3
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
 ECO_JSON = read_liberty -lib $(ECO_SS_LIB); $(foreach lib,$(wildcard build/flow/sram/*.lib),read_liberty -lib $(lib);)
 
 
@@ -59,14 +62,21 @@ $(ECO_WORK)/eco_plan.tcl: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE)/1_2_yosys.v scr
 eco-plan: $(ECO_WORK)/eco_plan.tcl
 
 # LAYOUT CHANGE
-# The start is a copy of release 1.0's final database and constraints.
-$(ECO_RESULTS)/5_2_route.odb: $(ECO_WORK)/eco_plan.tcl $(ECO_BASE)/6_final.odb flow/scripts/eco_netlist.tcl
+# The start is a copy of release 1.0's final database and constraints. The first round changes the netlist, repairs
+# the new logic on placement estimates and routes it; the second, in a session of its own, repairs it again on the
+# extracted parasitics of that routing.
+ECO_SETTINGS = ECO_PLAN=$(CURDIR)/$(ECO_WORK)/eco_plan.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_END_ITERATION=$(ECO_END_ITERATION) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
+
+$(ECO_RESULTS)/5_2_eco_first.odb: $(ECO_WORK)/eco_plan.tcl $(ECO_BASE)/6_final.odb flow/scripts/eco_netlist.tcl \
+		flow/scripts/eco_procs.tcl
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_netlist.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	    ECO_PLAN=$(CURDIR)/$(ECO_WORK)/eco_plan.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPORT=1 \
-	    ECO_END_ITERATION=$(ECO_END_ITERATION)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_netlist.tcl RUN_LOG_NAME_STEM=5_2_eco_first $(ECO_SETTINGS)
+
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_eco_first.odb flow/scripts/eco_repair.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_second $(ECO_SETTINGS)
 
 eco-route: $(ECO_RESULTS)/5_2_route.odb
 

@@ -62,32 +62,32 @@ The plan of ``eco-plan`` (before any layout run) gives the size of the change:
 ==============================================  =======
 Item                                            Count
 ==============================================  =======
-register inputs whose logic changed             41
-gates copied from the patched netlist           161
-new nets (the copied gates' outputs)            161
-frozen nets that gain a load                    155
-synthesized gates expected to lose every load   136
+register inputs whose logic changed             4
+gates copied from the patched netlist           43
+new nets (the copied gates' outputs)            43
+frozen nets that gain a load                    47
+synthesized gates expected to lose every load   15
 ==============================================  =======
 
-The 41 registers are ``freq_valid``, ``freq_word[31:0]``, ``freq_circuit[4:0]``, ``send_armed`` and
-``send_wait[1:0]`` of ``u_acr``. Each moves its D pin, which is why the copy is larger than the two gates that the
-RTL adds: every changed register has its own enable and reset gates, and the new ``circuit_clear[circuit]`` select
-needs a 24-way AND-OR tree.
+The four registers are ``freq_valid``, ``send_armed`` and ``send_wait[1:0]`` of ``u_acr``. The copy is larger than
+the few gates that the RTL adds, because each changed register has its own enable and reset gates, and the new
+``circuit_clear[circuit]`` select needs a 24-way AND-OR tree.
 
 The frozen targets follow from the plan:
 
 =================  =====  ==================================================================================
 Figure             Bound  Derivation
 =================  =====  ==================================================================================
-cells_added        322    the 161 copied gates, and at most one repair buffer or antenna diode for each of
-                          their 161 nets
-cells_removed      272    the 136 gates expected to lose every load, and as many buffers that the flow's
+cells_added        133    the 43 copied gates, and at most one repair buffer or antenna diode on each of the
+                          43 new nets and the 47 nets that gain a load
+cells_removed      30     the 15 gates expected to lose every load, and as many buffers that the flow's
                           repair had put on the same nets
 cells_moved        0      every existing cell is locked during legalization
 cells_resized      0      existing cells are held don't-touch during repair
-nets_rerouted      850    161 new nets and at most 161 buffered ones, 155 nets that gain a load, 41 nets
-                          that lose a register pin, and the input nets of the removed gates (at most two per
-                          gate)
+nets_rerouted      430    up to 214 nets routed again (43 new nets, at most 90 buffered ones, 47 nets that
+                          gain a load, 4 nets that lose a register pin, and at most two input nets of each
+                          removed gate), and as many neighbours that detailed routing moves to clear its
+                          violations (1,134 nets moved for 633 routed again in a trial of the first patch)
 =================  =====  ==================================================================================
 
 A filler cell whose sites a new cell takes is not put back, and the flow's fill step fills what is left of its

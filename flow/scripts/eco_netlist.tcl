@@ -8,39 +8,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix $::env(ECO_PREFIX)
 
-# STATE BEFORE
-# Master, location, orientation and signal nets of a cell, compared before and after the change.
-proc instance_state {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
-}
+set eco_scripts [file dirname [info script]]
+source [file join $eco_scripts eco_procs.tcl]
 
+# STATE BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_state $inst]
-}
-
-# Endpoints of the changed registers, timed on placement estimates before and after, for the run record.
-proc report_endpoints {stage pins} {
-  estimate_parasitics -placement
-  set report [open $::env(REPORTS_DIR)/eco_${stage}_paths.rpt w]
-  foreach corner $::env(CORNERS) {
-    sta::redirect_string_begin
-    report_checks -path_delay max -corner $corner -to $pins -group_path_count 5 -format full_clock_expanded \
-      -fields {slew cap fanout}
-    report_checks -path_delay min -corner $corner -to $pins -group_path_count 5
-    puts $report [sta::redirect_string_end]
-    set setup [sta::worst_slack -corner $corner -max]
-    puts [format "eco_netlist %s %s: worst setup %.4f ns, hold %.4f ns over the design (placement estimates)" \
-      $stage $corner $setup [sta::worst_slack -corner $corner -min]]
-  }
-  close $report
 }
 
 # NETLIST EDITS
@@ -121,7 +95,7 @@ foreach line [split [exec grep {^eco_sink} $::env(ECO_PLAN)] \n] {
     lappend sink_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [lindex $line 2]"]
   }
 }
-if {$::env(ECO_REPORT)} { report_endpoints before $sink_pins }
+report_endpoints before $sink_pins
 
 source $::env(ECO_PLAN)
 puts "eco_netlist: [llength $added] cells added, [llength $moved_sinks] register pins moved"
@@ -281,93 +255,10 @@ foreach pass {1 2 3 4 5 6 7 8} {
   }
 }
 
-# REPAIR OF THE NEW LOGIC
-# The copied gates are synthesized at their smallest size, and their nets are as long as the distance between the
-# registers that they join. Repair may size and buffer only the new gates and their nets: every other cell and every
-# net that touches no new gate is marked don't-touch, so the rest of the layout keeps its state.
-set touched [dict create]
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
-}
-# Loads of those nets stay free too, because a buffer that splits a net's loads reconnects them.
-set added_names [dict create]
-foreach inst $added { dict set added_names [$inst getName] 1 }
-dict for {name flag} $touched {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {![$iterm isOutputSignal]} { dict set added_names [[$iterm getInst] getName] 1 }
-  }
-}
-set held_insts {}
-foreach inst [$block getInsts] {
-  if {![dict exists $added_names [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts [$inst getName]
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets [$net getName]
-  }
-}
+# ROUND 1, ON PLACEMENT ESTIMATES
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-log_cmd repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
+repair_new_logic
 
-# Repair may have sized an existing load, which would then overlap its locked neighbours, so each such cell gets its
-# own master back. Setup is then repaired by sizing the new cells alone, every existing cell held.
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  set master [lindex [dict get $before $name] 0]
-  if {$master ne [[$inst getMaster] getName]} {
-    $inst swapMaster [$db findMaster $master]
-    incr restored
-  }
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $name
-  }
-}
-puts "eco_netlist: $restored existing cells given their own masters back after repair_design"
-# Delay cells would only slow these paths, so sizing leaves them out.
-set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
-source [file join [file dirname [info script]] approved_swap.tcl]
-foreach name $held_insts {
-  [$block findInst $name] setDoNotTouch 0
-}
-foreach name $held_nets {
-  [$block findNet $name] setDoNotTouch 0
-}
-
-# No existing cell may change its master here, since it could then overlap its locked neighbours.
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  }
-}
-if {[llength $resized] > 0} {
-  error "eco_netlist: repair resized existing cells: $resized"
-}
-
-# Repair buffers join the new cells for legalization.
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend added $inst }
-}
-puts "eco_netlist: [llength $added] new cells after repair"
-
-# FILLER CELLS
 # Legalization and antenna repair need the filler cells out of the rows. Each is kept by name, master, place and
 # orientation and put back at the end where no new cell or diode has taken its sites, so the rest stay as they were.
 set fillers {}
@@ -380,134 +271,23 @@ foreach inst [$block getInsts] {
 log_cmd remove_fillers
 puts "eco_netlist: [llength $fillers] filler cells taken out"
 
-set added_set [dict create]
-foreach inst $added { dict set added_set [$inst getName] 1 }
-
-proc legalize {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::added_set [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  log_cmd detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 legalize
-
-# The new cells are sized once more at their legal places, every existing cell held, and legalized again.
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $added_set [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
 estimate_parasitics -placement
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
-source [file join [file dirname [info script]] approved_swap.tcl]
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
+size_new_cells
 legalize
+puts "eco_netlist: [dict size [new_cell_names]] new cells placed"
+report_endpoints placed $sink_pins
+route_changed first $before
 
-if {[catch {check_placement -verbose}]} {
-  puts "eco_netlist: padding check failed (listed above); placement checked again without padding"
-  set_placement_padding -global -left 0 -right 0
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  check_placement -verbose
-  source [file join [file dirname [info script]] padding.tcl]
-}
-global_connect
-foreach inst $added {
-  puts "eco_netlist: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
-}
-if {$::env(ECO_REPORT)} { report_endpoints placed $sink_pins }
-
-# CHANGED NETS
-# A net keeps its wires only if none of its cells changed, moved or was removed.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [instance_state $inst]
-  if {[dict exists $before $name]} {
-    set old [dict get $before $name]
-    dict unset before $name
-    if {$old eq $state} continue
-    foreach {pin net} [lindex $old 3] { dict set changed $net 1 }
-  }
-  foreach {pin net} [lindex $state 3] { dict set changed $net 1 }
-}
+# The second round runs in a session of its own on extracted parasitics (eco_repair.tcl). It needs the names of
+# release 1.0's cells and the filler cells taken out.
+set channel [open $::env(RESULTS_DIR)/eco_start_cells.txt w]
 dict for {name state} $before {
-  if {[string match "sky130_fd_sc_hd__fill_*" [lindex $state 0]]} continue
-  foreach {pin net} [lindex $state 3] { dict set changed $net 1 }
+  if {![string match "sky130_fd_sc_hd__fill_*" [lindex $state 0]]} { puts $channel $name }
 }
-set destroyed 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
-puts "eco_netlist: [dict size $changed] nets changed, wires removed from $destroyed: [lsort [dict keys $changed]]"
+close $channel
+set channel [open $::env(RESULTS_DIR)/eco_fillers.txt w]
+foreach filler $fillers { puts $channel $filler }
+close $channel
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_first.odb
 
-log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# DETAILED ROUTING
-set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(ECO_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
-log_cmd detailed_route {*}$arguments
-
-# ANTENNAS
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas -allow_congestion
-  log_cmd detailed_route {*}$arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-puts "eco_netlist: [drt::detailed_route_num_drvs] routing violations"
-
-if {![design_is_routed]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco-failed.odb
-  error "design has unrouted nets"
-}
-# Filler cells back where their sites are still free
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set dropped {}
-foreach filler $fillers {
-  lassign $filler name master x y orient
-  set width [[$db findMaster $master] getWidth]
-  set free 1
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      lassign $span low high
-      if {$x < $high && $x + $width > $low} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {!$free} {
-    lappend dropped $name
-    continue
-  }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-global_connect
-puts "eco_netlist: $restored filler cells put back, [llength $dropped] gave their sites to new cells: [lsort $dropped]"
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
