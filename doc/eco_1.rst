@@ -12,16 +12,22 @@ Change
 The reassembler registers the packet's end at its last beat (edge L) and presents it to the ACR in cycle L + 1. A
 clear up to edge L makes that end malformed, so the ACR undoes the update and sends nothing. A clear in cycle L + 1
 reaches the reassembler's outcome logic in time to count the packet as dropped, but the ACR had already taken the good
-end and sent the word. The patch (``eco/ces_acr.patch``) blocks the word when the enable's clear of the update's
-circuit comes in the cycle of the good end::
+end and sent the word. The patch (``eco/ces_acr.patch``) keeps the strobe and the arming of the word's countdown
+from a send whose circuit the enable clears in the cycle of the good end::
 
     assign end_cleared = circuit_clear[circuit];
-    assign send        = committed && good_end && window_done && !end_cleared;
+    assign send_kept   = send && !end_cleared;
+    assign strobe_now  = (send_kept && !send_early) || (send_armed && (send_wait == 2'd0));
 
-The update's writes are left as they are. They are never read, because the clear also sets I = 0 and ends the
-acquisition, so the circuit's next update re-centres and loads every other word from its own delay. An undo as for a
-malformed end would have needed the end cycle's clear in the undo and forwarding logic as well. The specification's
-Egress pipeline section now gives the outcome of a clear in every cycle of an update.
+``freq_valid`` takes ``strobe_now``, and the countdown arms on ``send_kept``. The word and circuit registers still
+load on ``send_now`` as in release 1.0, so a dropped packet may change ``freq_word`` and ``freq_circuit`` without a
+strobe. They are valid only with ``freq_valid`` (interface note, Ports), and leaving their enable alone keeps the
+change to four registers (a first version of the patch also held the word registers, which changed 41 registers and
+missed setup by 1.0 ns at ss, record 17). The update's writes are left as they are. They are never read, because the
+clear also sets I = 0 and ends the acquisition, so the circuit's next update re-centres and loads every other word
+from its own delay. An undo as for a malformed end would have needed the end cycle's clear in the undo and forwarding
+logic as well. The specification's Egress pipeline section now gives the outcome of a clear in every cycle of an
+update.
 
 The testbench case ``+test=clear_packet +seed=17`` (``eco/tb.patch``) moves the clear over every cycle from the
 header to four cycles after the last beat and checks the counters, the frequency words and the circuit's next

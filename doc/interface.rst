@@ -50,8 +50,8 @@ psn_in_keep             in     8      byte k is valid
 psn_in_last             in     1      last beat of a packet
 psn_in_valid            in     1      a beat is offered
 psn_in_ready            out    1      the block takes the beat
-freq_word               out    32     frequency word for the neighbor's NCO bank
-freq_circuit            out    6      circuit of the word
+freq_word               out    32     frequency word for the neighbor's NCO bank, valid with freq_valid
+freq_circuit            out    6      circuit of the word, valid with freq_valid
 freq_valid              out    1      one-cycle strobe of a new word
 ts_out_req              in     1      the framers request a byte
 ts_out_circuit          in     6      circuit of the request

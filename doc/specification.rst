@@ -172,7 +172,8 @@ L + 1            dropped, RX_DROPPED + 1           the update's writes stand    
 L + 2 or later   counted by its class              writes still due land            sent as scheduled
 ===============  ================================  ===============================  ==========================
 
-The words that stand after a clear in cycle L + 1 are never read. The clear sets I = 0, so the circuit's next update
+A packet dropped by a clear in cycle L + 1 may still load ``freq_word`` and ``freq_circuit``, without
+``freq_valid``. The words that stand after a clear in cycle L + 1 are never read. The clear sets I = 0, so the circuit's next update
 reads zero for both integrator words, and it ends the acquisition, so that update re-centres and loads the window
 count, the minimum and the reference from its own delay. A clear in the cycle of a commit of the same circuit keeps
 the I = 0 flag for the next update.

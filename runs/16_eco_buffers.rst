@@ -1,5 +1,5 @@
 ECO buffers and port-register leaves: route-7e4 and route-8
-==========================================================
+===========================================================
 
 route-7e (record 15) ended ``SIGNOFF OPEN`` on three items: 5 ``dout`` pins of the 1 KB macros over their 27.56 fF
 limit at ss, 1.58 ns of slew at ss on ``din0[19]`` of two jitter macros, and port-register skew 0.516 ns at ss. This

@@ -19,35 +19,11 @@ gds = "build/flow/results/sky130hd/ces_top/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/sky130hd/ces_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the gates and repair buffers of 1.0 that drove only the replaced D inputs of the 41 changed registers are removed as dead; flow/scripts/eco_netlist.tcl lists them in its log"
+reason = "gates and repair buffers of 1.0 that drove only the replaced D inputs of the four changed registers, removed as dead by flow/scripts/eco_netlist.tcl, whose log of run eco1 lists them"
 except = [
-    "u_acr._07208_", "u_acr._07209_", "u_acr._07212_", "u_acr._07266_", "u_acr._07267_", "u_acr._07268_",
-    "u_acr._07288_", "u_acr._07289_", "u_acr._07310_", "u_acr._07311_", "u_acr._07312_", "u_acr._07321_",
-    "u_acr._07322_", "u_acr._07323_", "u_acr._07324_", "u_acr._07325_", "u_acr._07333_", "u_acr._07334_",
-    "u_acr._07336_", "u_acr._07337_", "u_acr._07339_", "u_acr._07340_", "u_acr._07347_", "u_acr._07348_",
-    "u_acr._07349_", "u_acr._07351_", "u_acr._07352_", "u_acr._07354_", "u_acr._07355_", "u_acr._07356_",
-    "u_acr._07359_", "u_acr._07360_", "u_acr._07364_", "u_acr._07365_", "u_acr._07367_", "u_acr._07368_",
-    "u_acr._07370_", "u_acr._07371_", "u_acr._07373_", "u_acr._07374_", "u_acr._07376_", "u_acr._07377_",
-    "u_acr._07379_", "u_acr._07380_", "u_acr._07382_", "u_acr._07383_", "u_acr._07385_", "u_acr._07386_",
-    "u_acr._07388_", "u_acr._07389_", "u_acr._07390_", "u_acr._07391_", "u_acr._07392_", "u_acr._07393_",
-    "u_acr._07395_", "u_acr._07397_", "u_acr._07398_", "u_acr._07399_", "u_acr._07400_", "u_acr._07401_",
-    "u_acr._07402_", "u_acr._07403_", "u_acr._07404_", "u_acr._07405_", "u_acr._07406_", "u_acr._07407_",
-    "u_acr._07408_", "u_acr._07409_", "u_acr._07410_", "u_acr._07411_", "u_acr._07412_", "u_acr._07413_",
-    "u_acr._07414_", "u_acr._07415_", "u_acr._07416_", "u_acr._07417_", "u_acr._07418_", "u_acr._07419_",
-    "u_acr._07420_", "u_acr._07421_", "u_acr._07423_", "u_acr._07424_", "u_acr._07425_", "u_acr._07426_",
-    "u_acr._07427_", "u_acr._07428_", "u_acr._07429_", "u_acr._07433_", "u_acr._07434_", "u_acr._07436_",
-    "u_acr._07437_", "u_acr._10442_", "u_acr._10443_", "u_acr._10444_", "u_acr._10445_", "u_acr._10446_",
-    "u_acr._10447_", "u_acr._10448_", "u_acr._10449_", "u_acr._11736_", "u_acr._11737_", "u_acr._11738_",
-    "u_acr._11739_", "u_acr._11740_", "u_acr._11741_", "u_acr._11742_", "u_acr._11743_", "u_acr._11744_",
-    "u_acr._13192_", "u_acr._13196_", "u_acr._13202_", "u_acr._13203_", "u_acr._13204_", "u_acr._13205_",
-    "u_acr._13206_", "u_acr._13375_", "u_acr._13392_", "u_acr._13393_", "u_acr._13394_", "u_acr._13395_",
-    "u_acr._13396_", "u_acr._13440_", "u_acr._13441_", "u_acr.place10035", "u_acr.place10113", "u_acr.place10114",
-    "u_acr.place10254", "u_acr.place10410", "u_acr.place11341", "u_acr.place11342", "u_acr.place11343",
-    "u_acr.place11344", "u_acr.place11900", "u_acr.place13537", "u_acr.place14143", "u_acr.place15305",
-    "u_acr.place9517", "u_acr.place9595", "u_acr.place9597", "u_acr.place9619", "u_acr.place9654", "u_acr.place9655",
-    "u_acr.place9686", "u_acr.place9688", "u_acr.place9689", "u_acr.place9791", "u_acr.place9833", "u_acr.place9834",
-    "u_acr.place9871", "u_acr.place9872", "u_acr.place9873", "u_acr.place9919", "u_acr.place9920", "u_acr.place9976",
-    "u_acr.wire15602"
+    "u_acr._10442_", "u_acr._10443_", "u_acr._10444_", "u_acr._10445_", "u_acr._10446_", "u_acr._10447_",
+    "u_acr._10448_", "u_acr._10449_", "u_acr._13375_", "u_acr._13392_", "u_acr._13393_", "u_acr._13394_",
+    "u_acr._13395_", "u_acr._13396_"
 ]
 
 # ECO TARGETS
