@@ -48,7 +48,8 @@ flow variant ``eco1``, made by ``eco.mk`` from that variant's final database:
 4. ``eco-route`` (``flow/scripts/eco_netlist.tcl``) opens release 1.0's final database, adds the copied gates,
    moves the changed register pins to them and removes the gates left without a load. Each new gate starts at the
    mean of one point per net: the other new cells on a new net, and the nearest existing pin on an existing net,
-   which is routed again as one tree. The copied gates are synthesized at their smallest size, so the new gates and
+   which is routed again as one tree. An existing net that gains loads feeds them through a tap buffer placed at
+   its existing pin nearest to those loads. The copied gates are synthesized at their smallest size, so the new gates and
    nets are then repaired (buffers for slew and capacitance, sizes for setup) with every existing cell and every
    net that touches no new gate held don't-touch. The filler cells are taken out and every other cell is locked,
    so detailed placement legalizes only the new cells. The nets whose cells changed lose their wires and are routed
@@ -79,21 +80,24 @@ The four registers are ``freq_valid``, ``send_armed`` and ``send_wait[1:0]`` of 
 the few gates that the RTL adds, because each changed register has its own enable and reset gates, and the new
 ``circuit_clear[circuit]`` select needs a 24-way AND-OR tree.
 
-The frozen targets follow from the plan:
+Each existing net that gains loads feeds them through a tap buffer of its own, placed where the net already runs, so
+the paths of its existing loads see one more input pin and nothing else. The frozen targets follow from the plan:
 
 =================  =====  ==================================================================================
 Figure             Bound  Derivation
 =================  =====  ==================================================================================
-cells_added        133    the 43 copied gates, and at most one repair buffer or antenna diode on each of the
-                          43 new nets and the 47 nets that gain a load
+cells_added        180    the 43 copied gates, a tap buffer on each of the 47 nets that gain a load, and at
+                          most one repair buffer or antenna diode on each of the 43 new nets and the 47 tap
+                          nets
 cells_removed      30     the 15 gates expected to lose every load, and as many buffers that the flow's
                           repair had put on the same nets
 cells_moved        0      every existing cell is locked during legalization
 cells_resized      0      existing cells are held don't-touch during repair
-nets_rerouted      430    up to 214 nets routed again (43 new nets, at most 90 buffered ones, 47 nets that
-                          gain a load, 4 nets that lose a register pin, and at most two input nets of each
-                          removed gate), and as many neighbours that detailed routing moves to clear its
-                          violations (1,134 nets moved for 633 routed again in a trial of the first patch)
+nets_rerouted      530    up to 261 nets routed again (43 new nets, 47 tap nets, at most 90 buffered ones,
+                          47 nets that gain a tap, 4 nets that lose a register pin, and at most two input
+                          nets of each removed gate), and as many neighbours that detailed routing moves to
+                          clear its violations (1,134 nets moved for 633 routed again in a trial of the first
+                          patch)
 =================  =====  ==================================================================================
 
 A filler cell whose sites a new cell takes is not put back, and the flow's fill step fills what is left of its

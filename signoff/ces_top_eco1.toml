@@ -30,7 +30,7 @@ except = [
 # Derived from the plan of the netlist change (ECO 1 note, Size and targets).
 [[goal]]
 figure = "cells_added"
-max = 133
+max = 180
 
 [[goal]]
 figure = "cells_removed"
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 430
+max = 530
 
 # MODES
 [[mode]]

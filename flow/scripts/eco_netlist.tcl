@@ -167,6 +167,45 @@ while {[llength $work] > 0} {
 }
 puts "eco_netlist: [llength $removed] dead gates removed: [lsort $removed]"
 
+# TAPS
+# An existing net that gains loads feeds them through a buffer of its own, placed where the net already runs, so the
+# paths of its existing loads see one more input pin and nothing else. Without it, a circuit_clear line that fed the
+# new select directly slowed a playout path of release 1.0 by 0.24 ns at ss (record 17).
+set added_set [dict create]
+foreach inst $added { dict set added_set [$inst getName] 1 }
+set tapped [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} continue
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver ne {} && [dict exists $added_set [$driver getName]]} continue
+    if {$driver ne {} && [string match "sky130_fd_sc_hd__conb_*" [[$driver getMaster] getName]]} continue
+    dict lappend tapped [$net getName] $iterm
+  }
+}
+set taps {}
+set tap_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set index 0
+dict for {name loads} $tapped {
+  set hierarchy [file dirname [[[lindex $loads 0] getInst] getName]]
+  set tap [odb::dbInst_create $block $tap_master $hierarchy/${prefix}tap_$index]
+  set tap_net [odb::dbNet_create $block $hierarchy/${prefix}tap_net_$index]
+  [$tap findITerm A] connect [$block findNet $name]
+  [$tap findITerm X] connect $tap_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend added $tap
+  lappend taps [list $tap $name]
+  incr index
+}
+puts "eco_netlist: $index existing nets feed their new loads through a tap buffer"
+
 # PLACEMENT
 # Each new cell starts at the mean of one point per net: the mean of the other cells on a new net, and the existing
 # pin nearest to the cell on an existing net, since such a net is routed again as one tree and a new load joins it
@@ -249,6 +288,26 @@ foreach inst $added {
 }
 foreach pass {1 2 3 4 5 6 7 8} {
   foreach inst $added {
+    set point [neighbour_mean $inst]
+    if {$point eq {}} continue
+    $inst setLocation {*}$point
+  }
+}
+
+# Each tap then moves to the existing pin of its net nearest to the mean of its loads, and the other new cells
+# settle again.
+foreach tap $taps {
+  lassign $tap inst name
+  set point [net_point $inst [[$inst findITerm X] getNet]]
+  if {$point ne {}} { $inst setLocation {*}$point }
+  set point [net_point $inst [$block findNet $name]]
+  if {$point ne {}} { $inst setLocation {*}$point }
+}
+set tap_names [dict create]
+foreach tap $taps { dict set tap_names [[lindex $tap 0] getName] 1 }
+foreach pass {1 2 3 4} {
+  foreach inst $added {
+    if {[dict exists $tap_names [$inst getName]]} continue
     set point [neighbour_mean $inst]
     if {$point eq {}} continue
     $inst setLocation {*}$point
