@@ -8,7 +8,7 @@ ECO_BASE = $(CURDIR)/build/flow/results/sky130hd/ces_top/base
 ECO_RESULTS = $(CURDIR)/build/flow/results/sky130hd/ces_top/$(ECO_NAME)
 ECO_CONFIG = signoff/ces_top_$(ECO_NAME).toml
 ECO_RTL_PATCHES = eco/ces_acr.patch
-ECO_BENCH_PATCHES = eco/tb.patch
+ECO_BENCH_PATCHES = eco/tb.patch eco/tb_lost.patch
 ECO_RTL_FILES = $(ECO_WORK)/rtl/ces_pkg.sv $(filter-out $(ECO_WORK)/rtl/ces_pkg.sv,$(patsubst rtl/%,$(ECO_WORK)/rtl/%,$(RTL_FILES)))
 ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(ECO_NAME) \
 	VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))"
@@ -31,20 +31,27 @@ eco-restamp:
 	python3 scripts/restamp.py restore eco $(ECO_RECORD)
 
 # PATCHED SOURCES
-# Copies of rtl/, tb/ and model/ with the patches applied; the frozen folders stay as they are.
-$(ECO_WORK)/sources.done: $(RTL_FILES) $(wildcard tb/* model/*.v model/*.sv) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) \
-		| eco-restamp
-	rm -rf $(ECO_WORK)/rtl $(ECO_WORK)/tb $(ECO_WORK)/model
+# Copies of rtl/, tb/ and model/ with the patches applied; the frozen folders stay as they are. The RTL and the bench
+# are copied apart, so that a change of the bench alone synthesizes nothing.
+$(ECO_WORK)/rtl.done: $(RTL_FILES) $(ECO_RTL_PATCHES) | eco-restamp
+	rm -rf $(ECO_WORK)/rtl
 	mkdir -p $(ECO_WORK)
-	cp -r rtl tb model $(ECO_WORK)/
-	for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do patch -p1 -s -d $(ECO_WORK) <$$patch || exit 1; done
+	cp -r rtl $(ECO_WORK)/
+	for patch in $(ECO_RTL_PATCHES); do patch -p1 -s -d $(ECO_WORK) <$$patch || exit 1; done
 	touch $@
 
-eco-sources: $(ECO_WORK)/sources.done
+$(ECO_WORK)/bench.done: $(wildcard tb/* model/*.v model/*.sv) $(ECO_BENCH_PATCHES) | eco-restamp
+	rm -rf $(ECO_WORK)/tb $(ECO_WORK)/model
+	mkdir -p $(ECO_WORK)
+	cp -r tb model $(ECO_WORK)/
+	for patch in $(ECO_BENCH_PATCHES); do patch -p1 -s -d $(ECO_WORK) <$$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_WORK)/rtl.done $(ECO_WORK)/bench.done
 
 # SYNTHESIS
 # The patched RTL is synthesized with the flow's own settings, as release 1.0 was.
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_WORK)/sources.done build/cells/dont_use.mk \
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_WORK)/rtl.done build/cells/dont_use.mk \
 		build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	$(ECO_ORFS) synth
 

@@ -5,8 +5,10 @@ Integration of the CES block
 the fabric neighbor and the framers, and the clocks, resets, scan and APB enter at the west edge. Signals use met1
 to met4, and the supplies are the block's met5 straps.
 
-Every figure below names the run that produced it. Run route-8 is the routed layout at 24 circuits on the present
-floorplan (``runs/16_eco_buffers.rst``), and the hand-off is built from it. The few figures of run route-2 come
+Every figure below names the run that produced it. Run route-8 is the routed layout of release 1.0 at 24 circuits on
+the present floorplan (``runs/16_eco_buffers.rst``). Run eco1 is release 1.1, route-8 with ECO 1 (``doc/eco_1.rst``),
+which changes four registers' logic in ``u_acr`` and keeps the ports, pins, outline, clock tree and the place of every
+other cell. The hand-off of 1.1 is built from eco1. The few figures of run route-2 come
 from the older 32-circuit netlist and floorplan and were not measured again. Port names and the pin order do not
 depend on the circuit count.
 
@@ -170,7 +172,8 @@ Hand-off views
 --------------
 
 ``make handoff FLOW_VARIANT=VARIANT`` writes the views into ``build/handoff`` from the flow's final database of that
-variant, and then loads each view in the tool that consumes it. A load fails on an error, on a warning or when its
+variant, and then loads each view in the tool that consumes it. ``make eco-handoff`` does the same for release 1.1
+into ``build/handoff_eco1``. A load fails on an error, on a warning or when its
 script does not reach its end, and the target fails with it. ``make handoff-fault`` feeds each load a broken view and
 must see it refused.
 

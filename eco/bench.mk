@@ -4,8 +4,10 @@
 # the clear_packet case watches the enable's clear inside the design; sign-off builds the bench without it.
 ECO_RTL_DIR ?= build/eco1/rtl
 ECO_BENCH_DIR = build/eco_bench
-ECO_BENCH_PATCH = eco/tb.patch
+ECO_BENCH_PATCH = eco/tb.patch eco/tb_lost.patch
 ECO_BENCH_CASE = +test=clear_packet +seed=17
+# Kills mutant 110 of the sign-off run, whose bench list is full, so it runs here only
+ECO_LOST_CASE = +test=lost_turns +seed=23
 ECO_BENCH_SOURCES = $(wildcard tb/* model/*.v model/*.sv) $(ECO_BENCH_PATCH)
 
 .PHONY: eco-bench eco-bench-frozen eco-bench-rtl-dir
@@ -16,7 +18,7 @@ define eco_bench_build
 	rm -rf $(1)/tb $(1)/model $(1)/obj
 	mkdir -p $(1)
 	cp -r tb model $(1)/
-	patch -p1 -s -d $(1) <$(ECO_BENCH_PATCH)
+	for patch in $(ECO_BENCH_PATCH); do patch -p1 -s -d $(1) <$$patch || exit 1; done
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY=#0 -DCLEAR_PROBE \
 	  --top-module $(BENCH_TOP) -I$(2) -I$(1)/tb -Mdir $(1)/obj \
 	  $(2)/ces_pkg.sv $$(ls $(2)/*.sv | grep -v '/ces_pkg\.sv$$' | sort) \
@@ -61,7 +63,7 @@ $(ECO_BENCH_DIR)/patched/obj/V$(BENCH_TOP): $(ECO_BENCH_DIR)/patched/rtl_dir $(w
 eco-bench: $(ECO_BENCH_DIR)/patched/obj/V$(BENCH_TOP)
 	@echo "bench on $(ECO_RTL_DIR)"; \
 	passed=0; failed=0; \
-	for run in $(BENCH_RUNS) "$(ECO_BENCH_CASE)"; do \
+	for run in $(BENCH_RUNS) "$(ECO_BENCH_CASE)" "$(ECO_LOST_CASE)"; do \
 	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(ECO_BENCH_DIR)/patched/$$name.log; \
 	  start=$$(date +%s.%N); \

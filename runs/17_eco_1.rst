@@ -42,3 +42,39 @@ Synthesis of the patched RTL with the flow's settings gave 60,046 cells against 
 module anew. ``scripts/eco_diff.py`` found 41 register inputs whose values differ on 8,192 random patterns, all in
 ``u_acr``, and 521 more that differ in structure only. It copies 161 gates, reuses 155 nets of 1.0 (57 of them
 matched by value alone), and expects 136 synthesized gates of 1.0 to lose every load.
+The ECO stage was tried on 1.0's database before the patch and the stage took their present form. Each trial ran
+``flow/scripts/eco_netlist.tcl`` as it stood then, and the next one carried the fix:
+
+- Trial 1 (first patch, 41 registers, 161 gates, no repair): the changed registers' paths stood at -10.46 ns at ss
+  on placement estimates before routing, with slews up to 4.8 ns on minimum-size copied gates that drove nets up
+  to 1.4 mm long. Stopped in detailed routing. The stage then repairs the new logic with every other cell held.
+- Trial 2: ``repair_design`` stopped on ``RSZ-3006`` (a buffer before the loads of a net whose loads were held
+  don't-touch). The loads of the nets that touch new cells were then left free.
+- Trial 3: repair resized seven existing cells, which the stage's own check refuses. Each such cell now gets its own
+  master back, and setup is repaired by sizing the new cells alone.
+- Trial 4: the filler cells cleared around each new cell let legalization pass, but antenna repair stopped on
+  ``DPL-0036`` (filler cells still in the rows). The stage now takes every filler cell out and puts each back
+  under its own name where its sites are still free.
+- Trial 5 ran to GDS, and sign-off failed on four checks: setup -1.008 ns at ss on 116 endpoints
+  (``u_regs/clear_pulse`` to ``u_acr/freq_word[28]``), 51 slew pins over at ss (worst ``u_acr/_07005_/Y`` 1.781 ns)
+  and 6 capacitance pins (worst ``u_regs/_8574_/Y`` 412 fF against 360.7), the 155 dead gates not yet listed in
+  ``[frozen]``, and ``nets_rerouted`` 1,134 against the 850 derived then. DRC, LVS, antennas, equivalence with the
+  resynthesized netlist and with the patched RTL, bench, gate-level simulation, coverage, mutants, clocks and IR
+  passed. The slow paths ran through 1.0's inverters and ``circuit_clear`` drivers that now also fed the new
+  select across the block, and through the 38-way enable of the word registers.
+- Trial 6 added a second repair round on the parasitics extracted from the first round's routing. In the same
+  session it stopped on ``EST-0104`` (estimated and extracted parasitics mixed), so it runs in a session of its own
+  (``flow/scripts/eco_repair.tcl``). With buffering, ``repair_timing`` stopped on ``ODB-0373`` (a pin reconnected to
+  a held net), so setup is repaired by sizing only. After the first round the worst setup stood at -0.818 ns at ss
+  (extracted).
+
+The word registers' enable was the deepest part, and the interface needs the word and circuit only with
+``freq_valid``. The patch was therefore narrowed to the strobe and the countdown (above), which left four changed
+registers, 43 copied gates and the changed registers' paths at +2.47 ns at ss on placement estimates (+6.64 ns on
+1.0).
+
+- Trial 7 (the present patch): routed without violations, the changed registers' paths at +0.95 ns at ss after the
+  first round (extracted). Sign-off passed every check but setup, -0.240 ns at ss on 59 endpoints, all on paths of
+  1.0 from ``u_regs/clear_pulse`` through a ``circuit_clear`` driver (``u_regs/_8566_``, now 320 fF) into the
+  reassembler and playout. Each existing net that gains loads now feeds them through a tap buffer placed at its
+  existing pin nearest to them, so the paths of 1.0 see one more input pin.

@@ -58,7 +58,7 @@ FLOW_STAGES = [
 # own scripts and patches count here.
 ECO_STAGES = [
     ("synth", ("1_",),
-     ["rtl/*", "eco/*.patch", "sdc/*", "flow/config.mk", "flow/scripts/synth_keep_states.tcl",
+     ["rtl/*", "eco/ces_*.patch", "sdc/*", "flow/config.mk", "flow/scripts/synth_keep_states.tcl",
       "scripts/approved_cells.tcl", "scripts/sram_views.tcl"]),
     ("eco", ("2_", "3_", "4_", "5_1_", "5_2_", "eco_", "start"),
      ["scripts/eco_diff.py", "flow/scripts/eco_netlist.tcl", "flow/scripts/eco_repair.tcl",
