@@ -51,7 +51,7 @@ eco-sources: $(ECO_WORK)/rtl.done $(ECO_WORK)/bench.done
 
 # SYNTHESIS
 # The patched RTL is synthesized with the flow's own settings, as release 1.0 was.
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_WORK)/rtl.done build/cells/dont_use.mk \
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_WORK)/rtl.done | build/cells/dont_use.mk \
 		build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	$(ECO_ORFS) synth
 
