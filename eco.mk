@@ -27,7 +27,8 @@ ECO_RESTAMP_DIRS = $(ECO_WORK) \
 
 .PHONY: eco-restamp eco-sources eco-synth eco-plan eco-route eco-final eco-signoff eco-final-checks
 
-eco-restamp:
+# Release 1.0's results are dated first, so that the ECO's, which start from them, stay newer.
+eco-restamp: flow-restamp
 	python3 scripts/restamp.py restore eco $(ECO_RECORD)
 
 # PATCHED SOURCES
