@@ -15,3 +15,19 @@ ces_top,setup_slack_ns,0.001657
 ces_top,synth_cells,60088
 ces_top,timed_endpoints,49016
 ces_top,wire_length_um,5.76402e+06
+ces_top_eco1,bench_acr_update_pct,100
+ces_top_eco1,bench_cycles,32443
+ces_top_eco1,bench_egress_accept_pct,100
+ces_top_eco1,cell_area_um2,709404
+ces_top_eco1,core_area_um2,7.21653e+06
+ces_top_eco1,die_area_um2,7.45212e+06
+ces_top_eco1,excepted_endpoints,324
+ces_top_eco1,exceptions,9
+ces_top_eco1,hold_slack_ns,0.054618
+ces_top_eco1,max_delays_ns,12.86
+ces_top_eco1,period_ns,12.86
+ces_top_eco1,power_mw,202.755
+ces_top_eco1,setup_slack_ns,0.003855
+ces_top_eco1,synth_cells,60062
+ces_top_eco1,timed_endpoints,49016
+ces_top_eco1,wire_length_um,5.78189e+06
