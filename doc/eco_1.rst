@@ -53,9 +53,10 @@ flow variant ``eco1``, made by ``eco.mk`` from that variant's final database:
    nets are then repaired (buffers for slew and capacitance, sizes for setup) with every existing cell and every
    net that touches no new gate held don't-touch. The filler cells are taken out and every other cell is locked,
    so detailed placement legalizes only the new cells. The nets whose cells changed lose their wires and are routed
-   again (incremental global route, then detailed route and antenna repair). Each filler cell is then put back
-   under its own name where no new cell has taken its sites. The scan chains are not touched, since no register is
-   added or removed.
+   again (incremental global route, then detailed route and antenna repair). A second round, in a session of its own
+   (``flow/scripts/eco_repair.tcl``), extracts that routing as sign-off does and repairs the same cells and nets
+   once more. Each filler cell is then put back under its own name where no new cell has taken its sites. The scan
+   chains are not touched, since no register is added or removed.
 5. ``eco-final`` runs the flow's fill, report and GDS steps on the result.
 
 ``signoff/ces_top_eco1.toml`` includes the locked limits unchanged, names the patched RTL (``eco/design.json``) and

@@ -8,7 +8,8 @@ to met4, and the supplies are the block's met5 straps.
 Every figure below names the run that produced it. Run route-8 is the routed layout of release 1.0 at 24 circuits on
 the present floorplan (``runs/16_eco_buffers.rst``). Run eco1 is release 1.1, route-8 with ECO 1 (``doc/eco_1.rst``),
 which changes four registers' logic in ``u_acr`` and keeps the ports, pins, outline, clock tree and the place of every
-other cell. The hand-off of 1.1 is built from eco1. The few figures of run route-2 come
+other cell. Its layout is run eco1-a, from which ``make eco-handoff`` builds the views. Where eco1-a's figure differs
+from route-8's, both are given. The few figures of run route-2 come
 from the older 32-circuit netlist and floorplan and were not measured again. Port names and the pin order do not
 depend on the circuit count.
 
@@ -76,8 +77,8 @@ arrival, or move the budget by the difference.
 ========  ==================================  =====================
 Clock     Mean arrival at the registers       Run
 ========  ==================================  =====================
-clk_core  5.13 ns ss, 2.89 ns tt, 1.90 ns ff  route-8, sign-off run
-pclk      1.53 ns ss, 0.87 ns tt, 0.59 ns ff  route-8, sign-off run
+clk_core  5.13 ns ss, 2.89 ns tt, 1.90 ns ff  route-8 and eco1-a, sign-off runs
+pclk      1.53 ns ss, 0.87 ns tt, 0.59 ns ff  route-8 and eco1-a, sign-off runs
 ========  ==================================  =====================
 
 In func the budgets are those of the specification.
@@ -140,8 +141,8 @@ there. The abstract obstructs met5 between the straps, so no chip wire may cross
 ==============  ===============  ==================  ==================================================
 Net             Static IR drop   Worst at            Run
 ==============  ===============  ==================  ==================================================
-VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-8, whole sign-off run, tt at 1.80 V
-VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-8, whole sign-off run, tt at 1.80 V
+VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-8 and eco1-a, whole sign-off runs, tt at 1.80 V
+VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-8 and eco1-a, whole sign-off runs, tt at 1.80 V
 ==============  ===============  ==================  ==================================================
 
 The drop was computed with ideal supplies at the feed points, at 202.7 mW on the testbench workload. The chip grid's
@@ -243,3 +244,9 @@ compared (29 checks passed; frozen, rebuilt, levels and faults not applicable, a
 the same database at c0b3b19 ended SIGNOFF PASS with 30 checks passed (the README's Release section). The margins are thin: setup +0.0017 ns at ss, and
 26.99 fF against the 27.56 fF limit on ``u_acr_state`` ``dout0[7]``. The figures that rest on the SRAMs' typical-only
 view (above) are estimates, whatever the verdict.
+
+ECO 1 (run eco1-a) is not yet signed off. Its recording run passed every check but the ECO's own goal on rerouted
+nets (572 against the 530 derived from its plan), with setup +0.0039 ns at ss on the same path as route-8's, hold
++0.055 ns at ff, port-register skew 0.434 ns at ss and the same electrical and IR figures (``runs/17_eco_1.rst``).
+Its ``freq_word`` and ``freq_circuit`` are valid only with ``freq_valid``: a packet dropped by an enable's clear in
+the cycle after its last beat may load them without a strobe.

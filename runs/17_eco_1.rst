@@ -109,3 +109,43 @@ A last trial (eco1-b) repaired antennas on the global route before the first det
 moved the neighbours. The diodes' legalization ran with the existing cells unlocked, and detailed routing stopped on
 ``DRT-1231`` (a clock leaf buffer's pin without an access point, from 14,976 violations). The change was taken back,
 eco1-a's results were copied into the build again, and eco1-a stands as the ECO's layout.
+
+Before and after
+----------------
+
+Sign-off runs of route-8 (release 1.0, release run at c0b3b19) and eco1-a (recording run at 76c6ec8):
+
+==========================================  ===========================  ===========================
+Figure                                      route-8                      eco1-a
+==========================================  ===========================  ===========================
+worst setup, ss (func)                      +0.0017 ns                   +0.0039 ns
+worst hold, ss and ff (func)                +0.297 and +0.055 ns         +0.297 and +0.055 ns
+shift setup, ss                             +7.05 ns                     +7.01 ns
+port-register skew, ss / tt / ff            0.441 / 0.265 / 0.189 ns     0.434 / 0.261 / 0.187 ns
+clock slew, tt                              131 ps                       131 ps
+worst slew and capacitance, ss              1.463 ns, 26.99 fF           1.463 ns, 27.0 fF
+static IR drop, VDD and VSS                 0.56%, 0.57%                 0.56%, 0.57%
+power                                       202.7 mW                     202.8 mW
+instances (all on the list)                 632,005                      632,134
+synthesized cells (sign-off count)          60,088                       60,062
+cells added, removed, moved, resized        --                           93, 14, 0, 0
+nets rerouted                               --                           572 (goal 530, missed)
+DRC, LVS, antennas, routing                 clean                        clean
+verdict                                     SIGNOFF PASS (30 checks)     29 passed, goals failed
+==========================================  ===========================  ===========================
+
+The worst setup path is the same in both, ``u_playout/stage_mark_slot[0]`` to the enable of
+``u_playout/g_circuit[18].u_state_gate/u_cell_clone6``, a path that the ECO does not touch. Its 2 ps come from the
+extraction of the rerouted neighbours. The worst hold path is also the same in both (``u_segmenter`` stamp registers
+at ff). The changed registers' worst setup path runs from ``u_regs/clear_pulse`` through a tap buffer and the new
+select to ``u_acr/send_wait[0]``: +6.64 ns at ss on placement estimates in 1.0, +2.04 ns placed in eco1-a, and
++0.32 ns on the ECO stage's extraction after its first routing round.
+
+Not run or not met
+------------------
+
+- The goal ``nets_rerouted`` (572 against 530) is open in ``signoff/pending``, so no release run of 1.1 was made.
+- ``make signoff`` in a fresh clone has not been run on the ECO. eco1-a was made in this checkout, whose build
+  held route-8 from release 1.0's clean clone.
+- ``make eco-final`` was not run again on eco1-a's scripts to show that it repeats the same layout.
+- No SBY proof covers ``ces_acr``.

@@ -60,6 +60,11 @@ utilization of the core, or the cell count without taps.
    route-7e        c9eb705   GDS, signoff        0.006     --         0           0.047 0         0    third ECO round; SIGNOFF OPEN at 45d8c77 (record 15)
    route-7e4       c9eb705   GDS, signoff        -0.001    -0.001     1           0.041 0         0    rounds 4 and 5 on route-7e; slack, clocks, electrical only (record 16)
    route-8         c9eb705   GDS, signoff        0.002     --         0           0.055 0         0    clean clone, 5c1a77f flow; SIGNOFF PASS, release run at c0b3b19 (record 16)
+   eco1-t1         eco 1     ECO placement       -10.46    --         41          --    --        --   first patch, no repair, placement estimates; stopped (record 17)
+   eco1-t5         eco 1     GDS, signoff        -1.008    --         116         0.055 0         0    first patch; electrical, frozen and goals failed too (record 17)
+   eco1-t7         eco 1     GDS, signoff        -0.240    -4.229     59          0.055 0         0    present patch, no taps; 1.0's paths through circuit_clear (record 17)
+   eco1-a          eco 1     GDS, signoff        0.0039    --         0           0.055 0         0    taps; 29 checks passed, goal nets_rerouted 572 over 530 (record 17)
+   eco1-b          eco 1     ECO routing         stopped on DRT-1231 after antenna repair on the global route (record 17)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -80,3 +85,5 @@ Records:
 - ``14_gate_clones.rst``: clock gates cloned per cluster of their bank, and the scan enable tree built again.
 - ``15_clean_sign_off.rst``: route-6 and route-7, ``make signoff`` from a clean clone with the post-route ECO stage.
 - ``16_eco_buffers.rst``: the last misses' causes, the ECO buffers and port-register leaves, route-7e4 and route-8.
+- ``17_eco_1.rst``: ECO 1 on release 1.0, its failing bench case, the trials of the ECO stage, and eco1-a.
+- ``releases.rst``: the runs behind each release, and the known weaknesses.
