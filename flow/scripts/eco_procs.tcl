@@ -176,21 +176,6 @@ proc route_changed {stage start} {
 
   log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$stage.rpt
-
-  # Antennas are repaired on the global route first, as the flow does, since each later repair needs a detailed pass
-  # of its own that moves more neighbours (run eco1-a: seven passes, 572 nets rerouted against the 530 derived). The
-  # existing cells are locked, so the diodes take free sites (eco1-b stopped on DRT-1231 after a clock buffer moved).
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![is_new $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_antennas -allow_congestion
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
   set arguments [list -output_drc $::env(REPORTS_DIR)/eco_${stage}_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco_$stage.log -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(ECO_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
