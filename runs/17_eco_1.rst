@@ -149,3 +149,8 @@ Not run or not met
   held route-8 from release 1.0's clean clone.
 - ``make eco-final`` was not run again on eco1-a's scripts to show that it repeats the same layout.
 - No SBY proof covers ``ces_acr``.
+
+A third try (eco1-c) locked every existing cell while ``repair_antennas`` placed its 39 diodes on the global route,
+and stopped on the same ``DRT-1231`` at the same clock leaf buffer, from the same 14,976 violations. The cause lies in
+what antenna repair does to the routing of that incremental session, not in the diodes' places, and was not found in
+this session. The change was taken back.

@@ -65,6 +65,7 @@ utilization of the core, or the cell count without taps.
    eco1-t7         eco 1     GDS, signoff        -0.240    -4.229     59          0.055 0         0    present patch, no taps; 1.0's paths through circuit_clear (record 17)
    eco1-a          eco 1     GDS, signoff        0.0039    --         0           0.055 0         0    taps; 29 checks passed, goal nets_rerouted 572 over 530 (record 17)
    eco1-b          eco 1     ECO routing         stopped on DRT-1231 after antenna repair on the global route (record 17)
+   eco1-c          eco 1     ECO routing         stopped on DRT-1231 again, existing cells locked during that repair (record 17)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
