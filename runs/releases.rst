@@ -59,3 +59,12 @@ Found by tests, proofs or reasoning and left as they are:
   20 cycles. Those clear positions are covered only for a packet that arrives while the circuit is disabled. Without
   the ``CLEAR_PROBE`` define (as sign-off builds the bench) the case places the clear with a fixed lead of 11 cycles
   measured on the RTL.
+- The ECO stage repairs antennas after detailed routing, one detailed pass for each repair (seven passes in eco1-a
+  over both rounds), and each pass moves neighbouring nets: 572 nets were rerouted against the 530 derived from the
+  plan. Repair on the global route stopped the router twice (``DRT-1231``, record 17).
+- The ``except`` list of ``signoff/ces_top_eco1.toml`` names the 14 dead gates that the ECO run removed, copied from
+  its log. Another plan, from another patch or another synthesis, needs the list again.
+- Mutant 110 of the ECO's sign-off run (the counter engine's ``lost_ready``) is killed by the bench case
+  ``lost_turns``, which only ``make eco-test`` runs, because the sign-off bench list already holds its 12 runs.
+- ``make`` deletes a target whose recipe is stopped, so stopping the ECO stage by hand loses its first round's
+  database, and the next ``make eco-final`` runs the stage again.

@@ -51,9 +51,13 @@ Release 1.0 (commit c0b3b19, route-8) is signed off (`runs/releases.rst`). Relea
   and the changed registers' paths stood at +0.32 ns at ss on the ECO stage's own extraction. A new mutant survivor
   of that run (110, in the counter engine) is killed by the bench case `lost_turns` of `make eco-test`, which the
   sign-off bench list, already at its 12 runs, does not hold.
+- Hand-off views of ECO 1 built from eco1-a and each loaded by its tool (`make handoff FLOW_VARIANT=eco1
+  HANDOFF=build/handoff_eco1`, at 4c850c1). CI (`.ci/run` from a clean clone of 4c850c1, with an empty HOME) took
+  514 s, with one single-threaded hand-off job beside it on the machine.
 - Open: the ECO's own goal `nets_rerouted` (572 against the 530 derived from the plan, `signoff/pending`), so no
-  release run of 1.1 has been made; `make signoff` in a fresh clone at one commit, which the 1.1 figures are to come
-  from; the hand-off views of 1.1.
+  release run of 1.1 has been made. Two tries to cut the detailed passes that move the neighbours (antenna repair
+  on the global route) stopped in the router (record 17). `make signoff` in a fresh clone at one commit, from which
+  the 1.1 figures are to come, has not been run.
 - Known weaknesses and the release history are in `runs/releases.rst`.
 
 ## Changes
