@@ -147,10 +147,18 @@ Not run or not met
 - The goal ``nets_rerouted`` (572 against 530) is open in ``signoff/pending``, so no release run of 1.1 was made.
 - ``make signoff`` in a fresh clone has not been run on the ECO. eco1-a was made in this checkout, whose build
   held route-8 from release 1.0's clean clone.
-- ``make eco-final`` was not run again on eco1-a's scripts to show that it repeats the same layout.
 - No SBY proof covers ``ces_acr``.
 
 A third try (eco1-c) locked every existing cell while ``repair_antennas`` placed its 39 diodes on the global route,
 and stopped on the same ``DRT-1231`` at the same clock leaf buffer, from the same 14,976 violations. The cause lies in
 what antenna repair does to the routing of that incremental session, not in the diodes' places, and was not found in
 this session. The change was taken back.
+
+Repeat of eco1-a
+----------------
+
+``make eco-final`` ran again at 1fa1be3, whose ECO scripts equal eco1-a's, in 21 minutes. The first round read the
+same +0.0052 ns at ss, the second changed the same 15 nets, and the final DEF and Verilog netlist are byte for byte
+eco1-a's. The SPEF differs only in its date line, and the GDS in 2,718 bytes, which lie where the library and
+structure records keep their time stamps (the first 30 read). The repeat's results are the build's eco1 variant.
+

@@ -53,7 +53,8 @@ Release 1.0 (commit c0b3b19, route-8) is signed off (`runs/releases.rst`). Relea
   sign-off bench list, already at its 12 runs, does not hold.
 - Hand-off views of ECO 1 built from eco1-a and each loaded by its tool (`make handoff FLOW_VARIANT=eco1
   HANDOFF=build/handoff_eco1`, at 4c850c1). CI (`.ci/run` from a clean clone of 4c850c1, with an empty HOME) took
-  514 s, with one single-threaded hand-off job beside it on the machine.
+  514 s, with one single-threaded hand-off job beside it on the machine. `make eco-final` run again on eco1-a's
+  scripts gave the same DEF and netlist byte for byte.
 - Open: the ECO's own goal `nets_rerouted` (572 against the 530 derived from the plan, `signoff/pending`), so no
   release run of 1.1 has been made. Two tries to cut the detailed passes that move the neighbours (antenna repair
   on the global route) stopped in the router (record 17). `make signoff` in a fresh clone at one commit, from which
