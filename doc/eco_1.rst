@@ -4,7 +4,7 @@ ECO 1: no frequency word from a cleared packet
 Release 1.0 sends the ACR frequency word of a packet whose circuit is cleared by an enable in the cycle after the
 packet's last beat, although it counts that packet in RX_DROPPED. The specification drops such a packet with no
 effect on the ACR (Egress pipeline), so the NCO bank of the neighbor takes a word from a packet that the block itself
-counts as dropped. ECO 1 corrects this on release 1.0's signed-off layout and is released as 1.1.
+counts as dropped. ECO 1 corrects this on release 1.0's signed-off layout, to be released as 1.1 once it signs off.
 
 Change
 ------
@@ -29,9 +29,12 @@ from its own delay. An undo as for a malformed end would have needed the end cyc
 logic as well. The specification's Egress pipeline section now gives the outcome of a clear in every cycle of an
 update.
 
-The testbench case ``+test=clear_packet +seed=17`` (``eco/tb.patch``) moves the clear over every cycle from the
-header to four cycles after the last beat and checks the counters, the frequency words and the circuit's next
-packets. It fails on the frozen RTL and passes on the patched RTL (runs, record 17).
+The testbench case ``+test=clear_packet +seed=17`` (``eco/tb.patch``) moves the clear from nine cycles before a
+packet's last beat to eight cycles after it and checks the counters, the frequency words and the circuit's next
+packets, one of them 7 cycles behind another. It fails on the frozen RTL at the cycle after the last beat only, and
+passes on the patched RTL (runs, record 17). A clear within the first edges of a live packet's own update cannot be
+reached, because the circuit must be enabled at the packet's header and a disable and an enable take two APB
+accesses.
 
 Method
 ------
