@@ -9,11 +9,9 @@ include tb.mk
 include checks.mk
 include handoff.mk
 include formal.mk
-include eco.mk
-include eco/bench.mk
 -include model.mk
 
-.PHONY: all test eco-test ci ci-test ci-function ci-flow signoff cells check-size check-cells-fault
+.PHONY: all test ci ci-test ci-function ci-flow signoff cells check-size check-cells-fault
 
 all: flow-place
 
@@ -46,11 +44,6 @@ check-cells-fault: cells
 
 test: check-size check-cells-fault xcheck xcheck-fault bench
 
-# The ECO's case must fail on release 1.0's RTL, and the whole bench must pass on the patched copy.
-eco-test: eco-sources
-	$(MAKE) eco-bench-frozen
-	$(MAKE) eco-bench
-
 # CONTINUOUS INTEGRATION
 # Three parts run side by side: the own tests, the function checks of the command, and the flow to global placement
 # with its checks and the early sign-off run on that database. The cell list and SRAM views that more than one part
@@ -58,11 +51,10 @@ eco-test: eco-sources
 ci: cells build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	$(MAKE) -j3 ci-test ci-function ci-flow
 
-ci-test: test eco-test
+ci-test: test
 
-ci-function: eco-sources
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function -j 6
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_function -j 6
 
 # The flow's own makefile is not safe under parallel make, so it runs one job at a time with six threads.
 ci-flow:
@@ -70,26 +62,19 @@ ci-flow:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early
 
 # SIGN-OFF
-# Release 1.0's flow to GDS and the ECO on its final database, then the command on both configurations and the own
-# checks of both final layouts. With -k every check runs to the end, and the target fails if any of them failed. No
-# recipe line that names $(MAKE) runs a tool itself, so that make -n signoff is a dry run.
-.PHONY: signoff-checks signoff-base signoff-eco signoff-base-final signoff-eco-final
+# The flow to GDS, then the command and the own checks of the final layout. With -k every check runs to the end, and
+# the target fails if any of them failed. No recipe line that names $(MAKE) runs a tool itself, so that make -n
+# signoff is a dry run.
+.PHONY: signoff-checks signoff-base signoff-base-final
 
 signoff:
 	$(MAKE) flow-final
-	$(MAKE) eco-final
 	$(MAKE) -k signoff-checks
 
-signoff-checks: signoff-base signoff-base-final signoff-eco signoff-eco-final
+signoff-checks: signoff-base signoff-base-final
 
 signoff-base:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT)
 
 signoff-base-final:
 	$(MAKE) final-checks
-
-signoff-eco:
-	signoff run $(ECO_CONFIG)
-
-signoff-eco-final:
-	$(MAKE) eco-final-checks

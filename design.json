@@ -67,7 +67,8 @@
       "+test=playout",
       "+test=reset_core +seed=7",
       "+test=reset_apb +seed=11",
-      "+test=reset_both +seed=13"
+      "+test=reset_both +seed=13",
+      "+test=clear_packet +seed=17"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,9 @@ BENCH_RUNS := \
   +test=playout \
   "+test=reset_core +seed=7" \
   "+test=reset_apb +seed=11" \
-  "+test=reset_both +seed=13"
+  "+test=reset_both +seed=13" \
+  "+test=clear_packet +seed=17" \
+  "+test=lost_turns +seed=23"
 RUN ?= +test=workload
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)

@@ -152,6 +152,12 @@ class ces_bench;
   int        malformed_header_errors;
   int        malformed_dropped[64];
 
+  // Circuit that a directed test checks by itself, kept away from the model
+  int        unmodelled_circuit;
+  longint    unmodelled_beats[$];   // cycles in which its beats were taken
+  bit        clear_watched;         // the build watches the enable's clear
+  longint    clear_cycles[$];       // cycles of that circuit's clears
+
   // REPORTING
   function void fail(string text);
     failures++;
@@ -384,7 +390,11 @@ class ces_bench;
     if (vif.psn_in_valid && vif.psn_in_ready === 1'b1 && in_queue.size() > 0) begin
       if (measure) accepted_beats++;
       if (in_queue[0].circuit >= 0) beat_seen[in_queue[0].circuit] = cycle;
-      if (model.ready) model.egress_beat(vif.psn_in_data, vif.psn_in_keep, vif.psn_in_last, cycle);
+      if (in_queue[0].circuit >= 0 && in_queue[0].circuit == unmodelled_circuit) begin
+        unmodelled_beats.push_back(cycle);
+      end else if (model.ready) begin
+        model.egress_beat(vif.psn_in_data, vif.psn_in_keep, vif.psn_in_last, cycle);
+      end
     end
     if (exact_circuit >= 0) note_exact_arrival();
 
@@ -428,11 +438,18 @@ class ces_bench;
         exact_word_cycles.push_back(cycle);
         exact_words.push_back(vif.freq_word);
       end
-      model.freq_cycle(vif.freq_valid === 1'b1, vif.freq_word, vif.freq_circuit, cycle);
+      model.freq_cycle(vif.freq_valid === 1'b1 && int'(vif.freq_circuit) != unmodelled_circuit, vif.freq_word,
+                       vif.freq_circuit, cycle);
     end
 
     drain_model_findings();
   endtask
+
+  // The clear is sampled half a cycle ahead of the edge that takes it
+  function void watch_clear(bit [63:0] clears);
+    clear_watched = 1;
+    if (unmodelled_circuit >= 0 && clears[unmodelled_circuit]) clear_cycles.push_back(cycle + 1);
+  endfunction
 
   task clock_edge();
     cycle = cycle + 1;
@@ -603,6 +620,8 @@ class ces_bench;
     work_pointer = 0;
     malformed_header_errors = 0;
     exact_circuit = -1;
+    unmodelled_circuit = -1;
+    clear_watched = 0;
     for (int c = 0; c < CIRCUITS; c++) begin
       work_next[c] = 0;
       work_first[c] = 0;
@@ -714,6 +733,8 @@ class ces_bench;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "clear_packet": test_clear_packet();
+      "lost_turns": test_lost_turns();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -847,5 +868,13 @@ module ces_tb;
   always @(posedge ports.clk_core) begin
     if (bench != null) bench.clock_edge();
   end
+
+  // A test may place packets on the enable's clear inside the design. It is watched only in builds that define
+  // CLEAR_PROBE, because sign-off runs the bench on netlists too and allows no reference inside the design.
+`ifdef CLEAR_PROBE
+  always @(negedge ports.clk_core) begin
+    if (bench != null) bench.watch_clear(64'(dut.circuit_clear));
+  end
+`endif
 
 endmodule
