@@ -174,6 +174,7 @@ module ces_acr #(
   logic        recentre;
   logic        clear_pending;
   logic        window_done;
+  logic [2:0]  window_shift;            // WINDOW of this update, taken with KP and KI
   logic [47:0] integral_step;           // sat48(E * 2^KI)
   logic [47:0] proportional_step;       // sat48(E * 2^KP)
 
@@ -194,6 +195,7 @@ module ces_acr #(
       recentre           <= acr_recentre;
       clear_pending      <= clear_taken;
       window_done        <= window_end;
+      window_shift       <= cfg_acr_window;
     end
     integral_step     <= (window_end && !acr_recentre) ? scale_error(error, cfg_ki) : 48'd0;
     proportional_step <= (window_end && !acr_recentre) ? scale_error(error, cfg_kp) : 48'd0;
@@ -300,7 +302,7 @@ module ces_acr #(
     product <= product_sum;
   end
 
-  assign advance        = 32'(({{8{product[38]}}, product} << cfg_acr_window) >> 8);
+  assign advance        = 32'(({{8{product[38]}}, product} << window_shift) >> 8);
   assign reference_base = recentre ? {delay, 8'h00} : old_reference;
   assign reference_next = window_done ? (reference_base - advance) : reference_base;
 

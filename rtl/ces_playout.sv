@@ -380,6 +380,7 @@ module ces_playout #(
     if (stage_recentre) begin
       fill = 4'd1;
     end
+    fill = fill + 4'(finish_here && row[finish_slot] == FILLING);
   end
 
   assign full_now = row[slot_now] == FULL || (finish_here && finish_slot == slot_now && row[slot_now] == FILLING);
@@ -472,7 +473,8 @@ module ces_playout #(
                    2'(skip_now && row[slot_plus_one] == FULL);
   end
 
-  // A re-centre or a clear of the circuit in the same cycle wins over its update.
+  // A re-centre or a clear of the circuit in the same cycle wins over its update. A re-centre comes after the turn,
+  // which was answered from the old state, so a lost turn still counts.
   wire update = active && !recentre_here && !clear_here;
 
   // CIRCUIT BANKS
@@ -611,7 +613,7 @@ module ces_playout #(
       for (int pair = 0; pair < 3; pair++) begin
         jitter_read_enable[pair] <= active && read_now && read_word[10:9] == 2'(pair);
       end
-      lost_valid <= update && lost_now;
+      lost_valid <= active && !clear_here && lost_now;
       if (answer_valid[6]) begin
         ts_out_data <= answer_byte[6];
       end

@@ -129,8 +129,9 @@ module ces_reassembler #(
   logic        payload_beat;
   logic        last_beat;
 
-  assign psn_in_ready = core_ready;
-  assign beat = psn_in_valid && core_ready;
+  // The unit's reset stage acts one edge before core_ready falls, so the port closes on the reset itself.
+  assign psn_in_ready = core_ready && rst_n;
+  assign beat = psn_in_valid && psn_in_ready;
   assign header_beat = beat && position == 2'd1;
   assign payload_beat = beat && position == 2'd2;
   assign last_beat = payload_beat && psn_in_last;
