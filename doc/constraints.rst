@@ -109,10 +109,12 @@ Every bound uses ``-ignore_clock_latency`` and equals the longest bound that the
 Each is paired with a hold false path on exactly the same paths.
 
 The kit's SRAM view limits the transition at addr0, wmask0 and addr1 to 0.04 ns, which no cell on the approved list can
-drive. The flow reads a run-time copy of the view without that limit (``scripts/sram_views.tcl``), so those pins fall
-back to the view's own 0.5 ns default and repair holds them there. The SDC sets the standard cells' own 1.5 ns for
-the whole design, because sign-off holds the three pins to the SDC's limit and OpenSTA accepts none on an instance
-pin. A design-wide 0.5 ns would have tightened every net of the 3.4 mm die threefold for the sake of three pins.
+drive, and sets no limit on the other inputs. OpenSTA applies no library default to a pin, so those would fall to the
+SDC's 1.5 ns. The flow and sign-off therefore read a run-time copy of the view (``scripts/sram_views.tcl``) that sets
+the view's own default of 0.5 ns on each of its nine inputs, and repair holds every SRAM input to it. The macro is
+characterized only up to 0.04 ns of input transition, so its setup and hold arcs are extrapolated beyond that at
+every corner. The SDC sets the standard cells' own 1.5 ns for the whole design, since OpenSTA accepts no limit on an
+instance pin, and a design-wide 0.5 ns would tighten every net of the 3.4 mm die threefold for the sake of the SRAMs.
 
 Approved cells
 --------------

@@ -83,8 +83,8 @@ named by their plusargs (see the testbench note in the README). Rows S1 to S4 co
    * - R14
      - The plan listed din0 under the SRAM's 0.04 ns transition limit.
      - minor
-     - Only addr0, wmask0 and addr1 are macro pin exceptions.
-     - signoff electrical, macro pin list.
+     - Every SRAM input is held to 0.5 ns by the run-time view.
+     - signoff electrical.
    * - S1
      - The ACR loop was open. A 20 ppm far end makes arrival minus stamp drift by 1,555 counts a second, and nothing
        in the error depends on the word sent, so the integrator runs to its rail. The reference was never loaded.

@@ -12,10 +12,13 @@ export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/ces_pkg.sv \
     $(filter-out %/ces_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE ?= $(PROJECT_DIR)/sdc/func.sdc
 export CES_SDC_DIR = $(PROJECT_DIR)/sdc
+# The func SDC holds scan_en at 0 while this is set. post_cts.tcl clears it once the scan enable tree is built, and
+# the SDC written there carries scan_en free to the later stages.
+export CES_HOLD_SCAN_EN = 1
 
 # MACROS
-# Run-time views of the SRAMs, without the 0.04 ns pin limit and with antenna
-# gate area on the inputs.
+# Run-time views of the SRAMs, with a 0.5 ns transition limit in place of the
+# kit's 0.04 ns and with antenna gate area on the inputs.
 SRAM_VIEWS ?= $(PROJECT_DIR)/build/flow/sram
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -55,7 +58,9 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep_states.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 12860
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA come from the synthesized area (flow/scripts/core_size.tcl).
+# DIE_AREA and CORE_AREA come from the synthesized area (flow/scripts/core_size.tcl), with the core held at its size
+# of the RTL freeze (CIRCUITS = 24), so that pins, straps and the power sources of sign-off stay where they are.
+export FROZEN_CORE_SIZE = 3397.10 2124.32
 -include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/core_area.mk
 export PIN_ORDER_FILE ?= $(PROJECT_DIR)/flow/pin_order.txt
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

@@ -20,11 +20,13 @@ proc spill {path header text} {
 
 foreach macro $macros {
     # LIBERTY
-    # The 0.04 ns limit on addr0, wmask0 and addr1 is below what any cell of the
-    # list can drive, and stops repair_design. The copy drops it, so those pins
-    # fall back to the library default like every other input, and the SDC sets
-    # the limit that the flow repairs to.
+    # The kit's view limits addr0, wmask0 and addr1 to 0.04 ns, which no cell of the list can drive, and repair_design
+    # stops on it. The copy holds every input to the library's own default_max_transition instead (0.5 ns), so that
+    # repair and sign-off both hold the SRAM pins to it. OpenSTA applies no library default to a pin by itself.
     set liberty [slurp $kit/lib/${macro}_TT_1p8V_25C.lib]
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $liberty -> default_limit]} {
+        error "$macro: no default_max_transition in the view"
+    }
     set limited {}
     foreach {match bus} [regexp -all -inline {bus\((\w+)\)\{[^{}]*?max_transition\s*:\s*0\.04\s*;} $liberty] {
         lappend limited $bus
@@ -34,8 +36,14 @@ foreach macro $macros {
     }
     set count [regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;[^\n]*} $liberty "" liberty]
     if {$count != 3} { error "$macro: removed $count pin limits, expected 3" }
+    if {[regexp {max_transition\s*:} [regsub -all {default_max_transition} $liberty ""]]} {
+        error "$macro: a pin limit other than the three is left in the view"
+    }
+    set count [regsub -all {(\n(\s*)direction\s*:\s*input\s*;[^\n]*)} $liberty \
+        "\\1\n\\2max_transition : $default_limit ;" liberty]
+    if {$count != 9} { error "$macro: set the limit on $count inputs, expected 9" }
     spill $out_dir/${macro}_TT_1p8V_25C.lib \
-        "/* made by scripts/sram_views.tcl: the kit's view without the 0.04 ns limit on addr0, wmask0 and addr1 */" \
+        "/* made by scripts/sram_views.tcl: the kit's view with max_transition $default_limit on each of its $count inputs */" \
         $liberty
 
     # LEF

@@ -7,10 +7,8 @@ set_load 0.010 [get_ports {psn_out_data* psn_out_keep* psn_out_last psn_out_vali
 set_load 0.020 [get_ports {prdata* pready pslverr scan_out*}]
 
 # TRANSITION
-# The kit's SRAM view limits addr0, wmask0 and addr1 to 0.04 ns, which no cell on the list can drive. The flow reads
-# a copy of the view without that limit, so those pins fall back to the view's own 0.5 ns default and repair holds
-# them there. The design limit is the standard cells' own 1.5 ns, stated here because sign-off holds the three SRAM
-# pins to the SDC's limit and OpenSTA takes none on an instance pin.
+# The standard cells' own 1.5 ns. The SRAM inputs are held to 0.5 ns by the run-time copy of their view, which the
+# flow and sign-off both read, since OpenSTA takes no limit on an instance pin from the SDC.
 set_max_transition 1.5 [current_design]
 
 # ON-CHIP VARIATION

@@ -3,9 +3,12 @@ set constraint_dir [expr {[info exists ::env(CES_SDC_DIR)] ? $::env(CES_SDC_DIR)
 
 source $constraint_dir/clocks.sdc
 
-# scan_en is held at 0 in functional operation, so the scan flops load D and the clock gates follow their enables.
-# Its 12,800 loads span the die, and no functional path starts at it.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free here, so that its change between shift and capture is timed to every SE and SCE pin against
+# its budget in scan_ports.sdc. The flow holds it at 0 until the scan enable tree is built after the clock tree,
+# because the chains' temporary tree before then would only mislead repair.
+if {[info exists ::env(CES_HOLD_SCAN_EN)] && $::env(CES_HOLD_SCAN_EN)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source $constraint_dir/environment.sdc
 

@@ -22,21 +22,20 @@ name = "shift"
 sdc = ["sdc/shift.sdc"]
 
 # MACROS
-# The run-time LEF copies carry antenna gate area on every input (made by scripts/sram_views.tcl), and the
-# models are quiet behavioural ones.
+# The run-time copies (made by scripts/sram_views.tcl) carry antenna gate area on every input of the LEF, and in the
+# Liberty a 0.5 ns transition limit on every input, the view's own default, in place of the 0.04 ns on addr0, wmask0
+# and addr1 that no cell on the approved list can drive. The models are quiet behavioural ones.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 model = ["model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0", "*u_macro/wmask0", "*u_macro/addr1"]
-reason = "the kit's view limits these pins to 0.04 ns, which no cell on the approved list can drive; the flow repairs them to the view's own 0.5 ns default, and sign-off holds them to the SDC's design limit of 1.5 ns"
 
 # CROSSINGS
 [[crossing]]

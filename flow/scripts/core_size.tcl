@@ -69,6 +69,13 @@ set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_fraction)) / ($util
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 
+# OUTLINE FIXED AT RTL FREEZE
+# RTL mended after the freeze keeps the frozen core, and the size derived here is only reported beside it.
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+  puts [format "derived core %.2f x %.2f um, frozen core %s um" $core_width $core_height $::env(FROZEN_CORE_SIZE)]
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+}
+
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set result [format "export DIE_AREA = 0 0 %.2f %.2f\nexport CORE_AREA = %.2f %.2f %.2f %.2f\n" \

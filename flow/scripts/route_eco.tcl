@@ -89,11 +89,7 @@ if {$::env(ECO_PORT_SKEW)} {
 # Every net that repair does not touch keeps its extracted wires here, so repair takes no margin: with the margins of
 # the placement stages (30% slew, 20% capacitance) the first round on route-6 resized 380 cells and rerouted 2,805
 # nets, and one of them was guided across the packing macro's obstructions (66 markers left).
-# The flow's SDC is the func mode's, which holds scan_en at 0, and repair passes constant nets by: the scan enable
-# tree is repaired with scan_en free, and the case is set again after.
-unset_case_analysis [get_ports scan_en]
 log_cmd repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] eco_slow_drivers.tcl]
 # Buffer removal stopped in the router on this database (GRT-0703, no segment at the pin), so it is skipped.
 log_cmd repair_timing -setup -skip_buffer_removal -verbose
