@@ -135,7 +135,9 @@ The block's cycle counter is 0 in the first cycle after the core reset ends and 
 Packets leave in the order in which they were completed. ``psn_out`` follows the valid/ready rule: a beat transfers in a
 cycle with ``psn_out_valid`` and ``psn_out_ready`` both high, and while ``psn_out_valid`` is high and ``psn_out_ready``
 low the outputs hold. With ``psn_out_ready`` held high a packet's beats leave on consecutive cycles. A packet that has
-started is always finished, and the payload type in its header is the one in force when its header was built.
+started is finished, and the payload type in its header is the one in force when its header was built. A core reset
+is the exception. ``psn_out_valid`` is low from the fourth ``clk_core`` edge after ``rst_n`` falls, whatever
+``psn_out_ready`` is, so a packet that is leaving then ends without its last beat.
 
 Disabling a circuit discards its queued halves that have not started to leave. A half that is leaving is finished.
 A half starts to leave when its first header beat enters the block's output queue, which holds at most four beats
@@ -152,12 +154,14 @@ taken is the packet's arrival time.
 Checks at the header. A packet ends with a header error, counted in HEADER_ERRORS and with no other effect, if
 ``psn_in_last`` is set on one of its header beats, if a header beat's keep is not 0xFF, if the SSRC's bits 31:6 differ
 from SSRC_BASE[31:6], or if its circuit is out of range. A packet of a circuit that is disabled is counted in the
-circuit's RX_DROPPED and has no other effect.
+circuit's RX_DROPPED and has no other effect. The header checks come first, so a packet with a header error counts
+only in HEADER_ERRORS, whether its circuit is enabled or not. A disable alone does not stop a packet whose circuit was
+enabled at its header checks. It ends by its class, with the ACR update and any frequency word that its class brings.
 
 Check at the last beat. The payload is well formed when every beat before the last has keep 0xFF, the last beat's keep
-is a run of ones from bit 0, and the payload length 8 x (payload beats - 1) + (ones in the last keep) equals the
-circuit's P. A packet that fails counts one RX_DROPPED, and has no effect on sequence state, slots or the ACR, with one
-exception given under Acquisition.
+is a run of one to eight ones from bit 0, and the payload length 8 x (payload beats - 1) + (ones in the last keep)
+equals the circuit's P. A packet that fails counts one RX_DROPPED, and has no effect on sequence state, slots or the
+ACR, with one exception given under Acquisition.
 
 Classification. A packet of an enabled circuit with sequence number q is classified against the sequence number being
 played, v, and the expected sequence number e (see Playout). Let d = q - v as a signed 16-bit difference.
@@ -174,8 +178,8 @@ d >= K                                              outside: dropped, RX_DROPPED
 1 <= d <= K - 1, slot empty                         accepted into slot (playing slot + d) mod K
 ==================================================  =============================================================
 
-An accepted packet counts RX_ACCEPTED + 1. If q - e (signed) is below zero it also counts RX_MISORDERED + 1 and e is
-unchanged, otherwise e becomes q + 1. Every well-formed packet that is not late clears the late run, and every
+A packet accepted into a slot counts RX_ACCEPTED + 1. If q - e (signed) is below zero it also counts RX_MISORDERED + 1
+and e is unchanged, otherwise e becomes q + 1. Every well-formed packet that is not late clears the late run, and every
 well-formed packet that is not outside clears the outside flag. Counters, e, the late run and the outside flag change
 only at a well-formed last beat. A malformed packet counts RX_DROPPED instead of its class.
 
@@ -186,9 +190,10 @@ again. Payload beat j of a packet is written to word j of its slot, holding payl
 Acquisition. A circuit is not acquired after its enable. A re-centring packet with sequence number q takes slot
 s0 = (playing slot + 2) mod K, which becomes filling at once (any packet that was in it is given up). At a well-formed
 last beat every other slot of the circuit becomes empty, s0 full, v = q, e = q + 1, the playing slot s0, the playout
-waits for its fill (see Playout), the circuit is acquired and both runs are cleared. At a malformed last beat s0 becomes
-empty and nothing else changes. This loss of the packet in s0 is the one effect that a malformed packet can have. A
-re-centring packet counts RX_ACCEPTED + 1.
+waits for its fill (see Playout), the circuit is acquired and both runs are cleared. A re-centre completes at its
+well-formed last beat even if a turn took s0 while it arrived. At a malformed last beat s0 becomes empty and nothing
+else changes. This loss of the packet in s0 is the one effect that a malformed packet can have. A re-centring packet
+counts RX_ACCEPTED + 1 and never RX_MISORDERED.
 
 Playout: jitter buffers to timeslot bus
 ---------------------------------------
@@ -209,17 +214,21 @@ frame. After byte P - 1 the slot becomes empty, v advances by one and the playin
 A turn begins with the request for byte 0. If the slot is not full then, the packet is lost: RX_LOST counts one, the
 slot becomes empty (a packet still arriving into it then ends as late), and the turn's P bytes are the idle pattern.
 
-Depth adaptation is off unless PLAYOUT_CONTROL.ADAPT is set. It then measures the fill (full slots of the circuit,
-the starting one included) at each turn begin, over windows of 2^WINDOW turns. At the end of a window whose smallest
-fill exceeded the target, the next turn is skipped: its slot becomes empty and v advances by two. At the end of a window
-whose smallest fill was zero, the next turn is a pause: it plays the idle pattern and v does not advance. Otherwise
-nothing changes. A pause turn is not a turn of the window, so its fill is not measured and it does not count towards
-the window's length.
+Depth adaptation is off unless PLAYOUT_CONTROL.ADAPT is set, and no window runs while ADAPT is 0. It then measures the
+fill (full slots of the circuit, the starting one included) at each turn begin, over windows of 2^WINDOW turns. A
+window closes at the first turn begin at which the number of its turns, that one included, is a multiple of 2^WINDOW,
+so a change of WINDOW applies to the window in progress. That turn is the window's last, and the smallest fill is
+compared with the TARGET in force at its begin. If the smallest fill exceeded the target, the next turn is skipped. At
+the end of the window's last turn, the skipped turn's slot becomes empty (a packet still arriving into it then ends as
+late) and v advances by two. If the smallest fill was zero, the next turn is a pause, which plays the idle pattern and
+does not advance v. Otherwise nothing changes. A pause turn is not a turn of the window, so its fill is not measured
+and it does not count towards the window's length. A re-centre restarts the window and cancels a skip or pause that
+is still due.
 
 ACR: frequency words
 --------------------
 
-Every accepted packet, re-centring ones included, updates its circuit's ACR state once its last beat has proved it
+Every packet accepted into a slot or re-centring updates its circuit's ACR state once its last beat has proved it
 well formed. With arrival time a and timestamp s, the delay is x = (a - s) mod 2^24 cycles. The state is the window
 minimum m (24 bits), the packet count of the window c, the reference r (32 bits, signed, 8 fractional bits) and the
 integrator I (48 bits, signed). All arithmetic below is exact, with sat(n) clamping to the n-bit signed range.
@@ -231,6 +240,9 @@ integrator I (48 bits, signed). All arithmetic below is exact, with sat(n) clamp
    I = sat48(I + sat48(E x 2^KI)), U = sat48(I + sat48(E x 2^KP)) and u = floor(U / 2^16) (32 bits, signed).
 5. The word freq_word = (FREQ_NOMINAL + u) mod 2^32 is sent with the circuit.
 6. r = (r - floor(u x frames x 2^WINDOW / 2^8)) mod 2^32, and c = 0.
+
+An update uses KP, KI and WINDOW as they stand in one cycle of its schedule, cycle t + 5 when its second header beat
+is taken in cycle t.
 
 The unit of u is 2^-16 cycles per frame, a frequency offset of 1 / (9,720 x 2^16), about 1.57e-9. A far end whose
 service clock is fast makes x fall, E rise, and u rise until the reference r falls as fast as x.
@@ -268,7 +280,11 @@ Offset     Register            Acc  Reset        Fields
                                                  30:24: PAYLOAD_TYPE
 0x04       PLAYOUT_CONFIG      RW   0x000001FF   7:0: IDLE, 11:8: TARGET
 0x08       CIRCUIT_STATUS      RO   0            0: ENABLED, 1: ACQUIRED, 2: PLAYING, 7:4: K,
-                                                 31:16: v, the sequence number being played
+                                                 31:16: v, the sequence number being played. v is
+                                                 0 from an enable until the first re-centre. A
+                                                 disable itself changes neither ACQUIRED nor v. K
+                                                 follows TIMESLOTS and FRAMES at all times, and is
+                                                 0 while P lies outside 40 to 64
 0x0C       TX_SEQUENCE         RO   0            15:0: sequence number of the next packet
 0x20       RX_ACCEPTED         RO   0            31:0, counts modulo 2^32, like the others below
 0x24       RX_LOST             RO   0
@@ -281,7 +297,9 @@ Offset     Register            Acc  Reset        Fields
 Accesses and their errors. An access ends with ``pslverr`` and has no effect when the core is not ready (also one
 already in flight when the core enters reset), when its address is unmapped (offsets 0x10 to 0x1C, 0x38 and 0x3C,
 circuits at or above CIRCUITS, global addresses from 0x020 to 0x7FC), or when it writes a read-only register. A read
-that ends with ``pslverr`` returns 0. While the core is ready an access ends within 16 ``pclk`` cycles of its setup phase.
+that ends with ``pslverr`` returns 0. While the core is ready and ``pclk`` runs at 50 MHz or slower, an access ends
+within 16 ``pclk`` cycles of its setup phase. While the pclk side sees the core not ready (see Resets), an access ends
+with ``pslverr`` one ``pclk`` cycle after its setup phase, with no wait state.
 
 CIRCUIT_CONFIG writes. A write that keeps ENABLE at 1 and changes TIMESLOTS or FRAMES ends with ``pslverr`` and has no
 effect, because those fields shape the circuit's ring. A write that sets ENABLE from 0 to 1 ends with ``pslverr`` and
@@ -295,6 +313,7 @@ and has no effect. IDLE and a valid TARGET take effect at once.
 Counters. RX_ACCEPTED to RX_DROPPED live in the context memory and are cleared only by the core's memory clear after
 reset. An event is visible to a counter read that begins at least 128 cycles after the event. For nearer pairs the
 order is free. (The bound covers the worst burst, in which every circuit loses a turn in consecutive cycles.)
+HEADER_ERRORS and TX_OVERFLOWS follow the same rule.
 
 Where requests meet
 -------------------
@@ -308,6 +327,8 @@ packet for the slot whose turn begins              the playout wins: the turn is
 packet behind the sequence being played            late, never stored
 APB counter read and traffic of the circuit        order free within 128 cycles (above)
 configuration write and a running circuit          rejected with ``pslverr`` where listed above
+write of a global register and traffic             each header check, ACR update or turn sees the old or the new
+                                                   value of SSRC_BASE, FREQ_NOMINAL, ACR_CONTROL or PLAYOUT_CONTROL
 disable while a half of the circuit is leaving     the half is finished, queued halves are discarded
 core reset and an APB access in flight             the access ends with ``pslverr``
 APB reset alone                                    the core keeps running, the pclk side returns to idle
@@ -324,7 +345,9 @@ Reset       Minimum length                       Effect of that reset alone
 ==========  ===================================  ==========================================================
 rst_n       4 clk_core cycles (51.44 ns, 2.6     core registers and counters at reset, then a 256-cycle
             pclk cycles at 50 MHz)               memory clear. APB accesses end with ``pslverr`` until the
-                                                 core is ready
+                                                 core is ready. ``psn_out_valid`` falls at the fourth
+                                                 edge (below) whatever ``psn_out_ready`` is, which cuts
+                                                 a packet leaving on ``psn_out`` short of its last beat
 presetn     3 pclk cycles plus 4 clk_core        the APB side returns to idle. The core keeps running, and
             cycles, which at 50 MHz is 6 pclk    an access in flight in the core completes there unseen
             cycles (120 ns, 9.3 clk_core
@@ -339,5 +362,8 @@ is held. Both resets may be asserted together, each for its own minimum length.
 
 The core is ready from the end of the memory clear until the next core reset. While it is not ready ``psn_in_ready``
 is low, ``psn_out_valid`` and ``freq_valid`` are low, requests are answered with 0xFF, and timeslot bytes are ignored.
+``psn_in_ready`` is low from the third ``clk_core`` edge after ``rst_n`` falls, and ``psn_out_valid`` and
+``freq_valid`` are low from the fourth. Because ``rst_n`` is asynchronous, an edge close to its fall may miss it, and
+the count then starts one edge later.
 The core is ready at the latest 270 cycles after ``rst_n`` rises, and the pclk side sees it within 4 ``pclk`` cycles
 more. An access that begins in the first ``pclk`` cycle after ``presetn`` rises is served normally.
