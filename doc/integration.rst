@@ -120,7 +120,11 @@ A reset of one domain alone does this:
 
 - ``rst_n`` alone puts the core registers and counters at reset and then clears the context and ACR memories. Until
   the core is ready, ``psn_in_ready``, ``psn_out_valid`` and ``freq_valid`` are low, timeslot requests are answered
-  with 0xFF, timeslot bytes are ignored, and APB accesses end with ``pslverr``. The APB side keeps running.
+  with 0xFF, timeslot bytes are ignored, and APB accesses end with ``pslverr``. The APB side keeps running. The
+  packet leaving on ``psn_out`` is cut. ``psn_out_valid`` falls at the fourth ``clk_core`` edge after ``rst_n``
+  falls, whatever ``psn_out_ready`` is, and no last beat follows. ``psn_in_ready`` falls one edge earlier, at the
+  third. The fabric neighbor's receiver must therefore be reset with the core, or drop a packet from ``psn_out`` that
+  is still open while ``psn_in_ready`` is low.
 - ``presetn`` alone returns the APB side to idle. The core keeps running, and an access already in flight in the core
   completes there without a response.
 
