@@ -137,10 +137,11 @@ the sample in cycle 0 and the mark, or two when the move is a skip of depth adap
 A slot becomes full at the last beat, while the last three payload words leave the delay line up to three edges later.
 The playout reads word j of a slot no earlier than 8j requests after its turn begins, so it never reads a word before
 it lands. The trailing words of a malformed packet land in its emptied slot, before any later packet can be marked
-for that slot. A re-centre and a playout update of the same circuit in the same cycle are resolved in favour of the
-re-centre, and the playout's request pipeline forwards the re-centre to a request already in flight, so the old
-playing slot and sequence number are never written back over it. An enable's clear of the circuit in that cycle wins
-over both. A packet in flight when its circuit is disabled and
+for that slot. A re-centre presented in the update cycle of a request of its circuit (between edges 1 and 2 of the
+Playout pipeline) comes after that request's turn. The turn is answered from the state before the re-centre, a lost
+turn counts in RX_LOST, and the request's update is not written, so the old playing slot and sequence number never
+land over the re-centre. A request one cycle younger sees the re-centre. An enable's clear of the circuit in that
+cycle wins over both, and a turn lost in it is not counted. A packet in flight when its circuit is disabled and
 enabled again is dropped. A packet whose slot the playout takes while it arrives counts as late, but its ACR
 update stands. The ACR commits on the verdict at classification, and only a malformed end undoes it. We keep the
 update because the arrival time of such a packet is a true measurement of the network delay, which the window minimum
