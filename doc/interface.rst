@@ -297,9 +297,10 @@ Offset     Register            Acc  Reset        Fields
 Accesses and their errors. An access ends with ``pslverr`` and has no effect when the core is not ready (also one
 already in flight when the core enters reset), when its address is unmapped (offsets 0x10 to 0x1C, 0x38 and 0x3C,
 circuits at or above CIRCUITS, global addresses from 0x020 to 0x7FC), or when it writes a read-only register. A read
-that ends with ``pslverr`` returns 0. While the core is ready and ``pclk`` runs at 50 MHz or slower, an access ends
-within 16 ``pclk`` cycles of its setup phase. While the pclk side sees the core not ready (see Resets), an access ends
-with ``pslverr`` one ``pclk`` cycle after its setup phase, with no wait state.
+that ends with ``pslverr`` returns 0. While the core is ready, an access ends within 8 ``pclk`` cycles plus 16
+``clk_core`` cycles from the start of its setup phase, at any ratio of the two clocks, also when it directly follows
+another access and under any traffic. While the pclk side sees the core not ready (see Resets), an access ends with
+``pslverr`` one ``pclk`` cycle after its setup phase, with no wait state.
 
 CIRCUIT_CONFIG writes. A write that keeps ENABLE at 1 and changes TIMESLOTS or FRAMES ends with ``pslverr`` and has no
 effect, because those fields shape the circuit's ring. A write that sets ENABLE from 0 to 1 ends with ``pslverr`` and
