@@ -298,7 +298,7 @@ Mutant proofs
 
 Four mutants survive every bench run, so we answer them with SBY proofs under ``formal/``, run by ``make formal``
 at 24 circuits. Each proof also has a run on a weakened input that must fail. The times are from one ``make formal``
-run of RTL c9eb705.
+run (two jobs) of RTL 43f23ea.
 
 =========================  ========================================================  ==============  =========
 Mutant                     What is proved                                            Engine, depth   Run time
@@ -306,11 +306,11 @@ Mutant                     What is proved                                       
 ces_apb, line 104          With its reset synchronizer and an APB3 master that       abc pdr,        1 s
                            idles in reset, the access state is never DONE in a       unbounded
                            setup phase when presetn lasts 6 pclk cycles.
-ces_reassembler, line 479  With slot sizes of 0 or 5 to 8 words, a packet that ends  smtbmc z3,      1 s
+ces_reassembler, line 480  With slot sizes of 0 or 5 to 8 words, a packet that ends  smtbmc z3,      1 s
                            in its classification cycle is never well formed.         k-induction 6
-ces_playout, line 237      The unit and its mutant copy give equal outputs in every  smtbmc z3,      11 min
+ces_playout, line 237      The unit and its mutant copy give equal outputs in every  smtbmc z3,      5 min
                            cycle for any inputs, from a start of zeros.              k-induction 4
-ces_segmenter, line 103    Under the rules of the register bank and packetizer, the  smtbmc z3,      3 min
+ces_segmenter, line 103    Under the rules of the register bank and packetizer, the  smtbmc z3,      1 min
                            mutant's only extra write is byte 0 of a half that no     k-induction 3
                            packetizer holds, and that byte is written again before
                            the half is done. Done reports and held headers match.
