@@ -135,6 +135,7 @@ class ces_bench;
 
   // Requests that a directed test places to the cycle, on one circuit that the race guard then leaves alone
   int        exact_circuit;
+  int        stream_circuit;        // requested in every cycle, each time with ts_out_fsync
   longint    plan_cycles[$];
   int        plan_offsets[$];        // cycles after the next second header beat of the circuit
   longint    exact_arrivals[$];
@@ -279,6 +280,10 @@ class ces_bench;
       drive_request(exact_circuit, 0);
       return;
     end
+    if (stream_circuit >= 0) begin
+      drive_request(stream_circuit, 1);
+      return;
+    end
     if (request_rate == 0) return;
     if (request_rate < 100 && !rng.chance(request_rate)) return;
     blocked = blocked_circuits();
@@ -405,7 +410,8 @@ class ces_bench;
       bit checked;
       requests_made++;
       value = model.request(int'(vif.ts_out_circuit), vif.ts_out_fsync, cycle);
-      checked = !(cycle >= reset_fall - 12 && cycle <= reset_rise + 6);
+      checked = !(cycle >= reset_fall - 12 && cycle <= reset_rise + 6) &&
+                int'(vif.ts_out_circuit) != unmodelled_circuit;
       model.expect_answer(cycle + ANSWER_LATENCY, value, checked, int'(vif.ts_out_circuit));
     end
     if (exact_circuit >= 0 && model.answers.size() > 0 && model.answers[0].due == cycle &&
@@ -620,6 +626,7 @@ class ces_bench;
     work_pointer = 0;
     malformed_header_errors = 0;
     exact_circuit = -1;
+    stream_circuit = -1;
     unmodelled_circuit = -1;
     clear_watched = 0;
     for (int c = 0; c < CIRCUITS; c++) begin

@@ -122,6 +122,11 @@
     while (in_queue.size() >= beats) @(posedge vif.clk_core);
   endtask
 
+  // Returns in the cycle that ends with edge target, after that cycle's inputs are driven
+  task wait_for_cycle(longint target);
+    while (cycle < target) @(negedge vif.clk_core);
+  endtask
+
   function int lag(int c, bit [15:0] sequence_number);
     circuit_model cm;
     cm = model.circuit[c];
@@ -235,6 +240,21 @@
     read_value(circuit_register(c, OFFSET_COUNTERS + 6'(4 * which)), data);
     check(data == 32'(value), $sformatf("%s: counter 0x%02h of circuit %0d is %0d, expected %0d", why,
                                         'h20 + 4 * which, c, data, value));
+  endtask
+
+  // Counters of a circuit that the model does not follow, read past the model's checks
+  task read_counts_unmodelled(int c, output int counts[6]);
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] rdata;
+      bit refused;
+      bit aborted;
+      longint setup;
+      longint done;
+      apb_transfer(0, circuit_register(c, OFFSET_COUNTERS + 6'(4 * k)), 0, rdata, refused, setup, done, aborted);
+      check(!refused && !aborted, $sformatf("read of counter 0x%02h of circuit %0d ended with pslverr", 'h20 + 4 * k,
+                                            c));
+      counts[k] = int'(rdata);
+    end
   endtask
 
   function int freq_words_of(int c);
@@ -1436,6 +1456,8 @@
     set_playout_control(0, 0);
 
     late_turn_cases();
+    meet_adapt_case();
+    meet_recentre_case();
 
     quiesce();
     circuits.push_back(7);
@@ -1708,6 +1730,267 @@
 
     request_enable[c] = 0;
     wait_cycles(RACE_GUARD + 12);
+  endtask
+
+  // ORDERS AT A TURN BEGIN
+  // One circuit of one timeslot and 40 frames is requested in every cycle, so its turns are 40 cycles long and begin
+  // at known cycles. The model does not follow this circuit. Each case accepts every order that the interface allows
+  // where a packet's last beat meets a turn begin, and nothing else.
+  localparam int MEET_CIRCUIT = 10;
+  localparam bit [7:0] MEET_IDLE = 8'hA5;
+
+  bit [319:0] meet_payload[int];     // payload bytes by sequence number
+  int         meet_firsts[$];        // index of a train's first beat among the circuit's beats
+  int         meet_beats[$];
+  longint     meet_lasts[$];
+
+  task meet_open(bit adapt);
+    set_playout_control(0, adapt);
+    open_circuit(MEET_CIRCUIT, 1, 40, 1, MEET_IDLE, 7'(MEET_CIRCUIT));
+    far_stamp_base[MEET_CIRCUIT] = rng.next();
+    far_sequence_base[MEET_CIRCUIT] = 0;
+    unmodelled_circuit = MEET_CIRCUIT;
+    exact_circuit = MEET_CIRCUIT;
+    exact_answers.delete();
+    meet_payload.delete();
+    meet_firsts.delete();
+    meet_beats.delete();
+    meet_lasts.delete();
+  endtask
+
+  task meet_close();
+    stream_circuit = -1;
+    wait_egress_empty();
+    close_circuit(MEET_CIRCUIT);
+    set_playout_control(0, 0);
+    unmodelled_circuit = -1;
+    exact_circuit = -1;
+    exact_words.delete();
+    exact_word_cycles.delete();
+  endtask
+
+  // Packets with consecutive sequence numbers, back to back, so that the port takes the last beat of the last one
+  // in the given cycle
+  task meet_place(bit [15:0] first_sequence, int count, longint last_cycle);
+    beat_t train[$];
+    for (int n = 0; n < count; n++) begin
+      beat_t beats[$];
+      bit [15:0] sequence_number;
+      bit [319:0] bytes;
+      sequence_number = first_sequence + 16'(n);
+      make_packet(beats, MEET_CIRCUIT, bench_ssrc_base, sequence_number, far_stamp(MEET_CIRCUIT, sequence_number), 40,
+                  MEET_CIRCUIT);
+      for (int i = 0; i < 40; i++) bytes[8 * i +: 8] = beats[2 + i / 8].data[8 * (i % 8) +: 8];
+      meet_payload[int'(sequence_number)] = bytes;
+      foreach (beats[i]) train.push_back(beats[i]);
+    end
+    check(cycle < last_cycle - train.size() - 1, $sformatf("packet %0d cannot end in cycle %0d", first_sequence,
+                                                           last_cycle));
+    wait_for_cycle(last_cycle - train.size() - 1);
+    check(in_queue.size() == 0, $sformatf("packet %0d placed behind other beats", first_sequence));
+    meet_firsts.push_back(unmodelled_beats.size());
+    meet_beats.push_back(train.size());
+    meet_lasts.push_back(last_cycle);
+    foreach (train[i]) in_queue.push_back(train[i]);
+  endtask
+
+  function bit meet_placed();
+    bit placed;
+    placed = 1;
+    foreach (meet_lasts[i]) begin
+      int last;
+      last = meet_firsts[i] + meet_beats[i] - 1;
+      if (unmodelled_beats.size() <= last || unmodelled_beats[last] != meet_lasts[i]) begin
+        fail($sformatf("a last beat meant for cycle %0d was not taken then", meet_lasts[i]));
+        placed = 0;
+      end
+    end
+    return placed;
+  endfunction
+
+  // Expected answers: count bytes of a packet from byte first, or of the idle pattern for sequence number -1
+  function void meet_append(ref bit [7:0] expected[$], input int sequence_number, input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      if (sequence_number >= 0 && meet_payload.exists(sequence_number)) begin
+        expected.push_back(meet_payload[sequence_number][8 * i +: 8]);
+      end else begin
+        expected.push_back(MEET_IDLE);
+      end
+    end
+  endfunction
+
+  function int meet_mismatches(longint first_request, bit [7:0] expected[$]);
+    int misses;
+    misses = 0;
+    foreach (expected[i]) begin
+      longint due;
+      due = first_request + ANSWER_LATENCY + i;
+      if (!exact_answers.exists(due) || exact_answers[due] != expected[i]) misses++;
+    end
+    return misses;
+  endfunction
+
+  // The packet whose bytes answer the 40 requests from first_request, or idle, or other
+  function string meet_label(longint first_request);
+    bit idle;
+    idle = 1;
+    foreach (meet_payload[q]) begin
+      bit [7:0] expected[$];
+      if (q >= 0) begin
+        meet_append(expected, q, 0, 40);
+        if (meet_mismatches(first_request, expected) == 0) return $sformatf("%0d", q);
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      longint due;
+      due = first_request + ANSWER_LATENCY + i;
+      if (!exact_answers.exists(due) || exact_answers[due] != MEET_IDLE) idle = 0;
+    end
+    return idle ? "idle" : "other";
+  endfunction
+
+  function bit same_counts(int seen[6], int expected[6]);
+    foreach (seen[k]) if (seen[k] != expected[k]) return 0;
+    return 1;
+  endfunction
+
+  // Every turn closes a window. The port takes the last beat of q + 3 in the cycle of its turn begin, and the other
+  // packets 20 cycles ahead of their turns. Either the turn plays q + 3, with a fill of at least the target, or the
+  // turn is lost, its fill of 0 makes the next turn a pause, and q + 4 plays one turn later.
+  task meet_adapt_case();
+    bit [15:0] q;
+    longint t0;
+    int counts_before[6];
+    int counts_after[6];
+    int seen[6];
+    int played_counts[6];
+    int paused_counts[6];
+    bit [7:0] played[$];
+    bit [7:0] paused[$];
+    bit matched;
+    string seen_text;
+    string line;
+
+    q = 16'd500;
+    meet_open(1);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_before);
+    meet_place(q, 1, cycle + 20);
+    wait_cycles(20);
+    wait_for_cycle(cycle + 1);
+    stream_circuit = MEET_CIRCUIT;
+    t0 = cycle + 2;
+    meet_place(q + 16'd1, 1, t0 + 20);
+    meet_place(q + 16'd2, 1, t0 + 60);
+    meet_place(q + 16'd3, 1, t0 + 120);
+    meet_place(q + 16'd4, 1, t0 + 140);
+    meet_place(q + 16'd5, 1, t0 + 180);
+    wait_for_cycle(t0 + 238);
+    stream_circuit = -1;
+    wait_cycles(200);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_after);
+    foreach (seen[k]) seen[k] = counts_after[k] - counts_before[k];
+
+    // Outcomes
+    for (int j = 0; j < 6; j++) meet_append(played, int'(q) + j, 0, 40);
+    for (int j = 0; j < 3; j++) meet_append(paused, int'(q) + j, 0, 40);
+    meet_append(paused, -1, 0, 80);
+    meet_append(paused, int'(q) + 4, 0, 40);
+    foreach (played_counts[k]) begin
+      played_counts[k] = 0;
+      paused_counts[k] = 0;
+    end
+    played_counts[RX_ACCEPTED] = 6;
+    paused_counts[RX_ACCEPTED] = 5;
+    paused_counts[RX_LOST] = 1;
+    paused_counts[RX_LATE] = 1;
+    matched = meet_placed() &&
+              ((meet_mismatches(t0, played) == 0 && same_counts(seen, played_counts)) ||
+               (meet_mismatches(t0, paused) == 0 && same_counts(seen, paused_counts)));
+
+    seen_text = "turns";
+    for (int j = 0; j < 6; j++) seen_text = {seen_text, " ", meet_label(t0 + 40 * j)};
+    seen_text = {seen_text, ", ", clear_counts_text(seen)};
+    line = $sformatf("MEET ADAPT (last beat of %0d with its turn begin): seen %s; expected turns %0d to %0d, %s or turns %0d %0d %0d idle idle %0d, %s; %s",
+                     q + 16'd3, seen_text, q, q + 16'd5, clear_counts_text(played_counts), q, q + 16'd1, q + 16'd2,
+                     q + 16'd4, clear_counts_text(paused_counts), matched ? "PASS" : "MISS");
+    $display("%s", line);
+    if (!matched) fail({"played turn and window end of a packet that meets its turn begin: seen ", seen_text});
+    meet_close();
+  endtask
+
+  // Without adaptation, the fourth turn has no packet, and the port takes the last beat of a re-centring packet in
+  // the cycle of that turn's first request. Either the turn comes first, is lost and counted, and the circuit then
+  // starts on the next request, or the re-centre comes first and that request already takes byte 0.
+  task meet_recentre_case();
+    bit [15:0] v;
+    longint t0;
+    longint turn_begin;
+    int counts_before[6];
+    int counts_after[6];
+    int seen[6];
+    int turn_counts[6];
+    int recentre_counts[6];
+    bit [7:0] turn_first[$];
+    bit [7:0] recentre_first[$];
+    bit matched;
+    string seen_text;
+    string line;
+
+    v = 16'd900;
+    meet_open(0);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_before);
+    meet_place(v, 3, cycle + 40);
+    wait_cycles(20);
+    wait_for_cycle(cycle + 1);
+    stream_circuit = MEET_CIRCUIT;
+    t0 = cycle + 2;
+    turn_begin = t0 + 120;
+
+    // v + 999 ends outside the ring, v + 1000 re-centres
+    meet_place(v + 16'd999, 2, turn_begin);
+    meet_place(v + 16'd1001, 1, turn_begin + 20);
+    wait_for_cycle(turn_begin + 39);
+    stream_circuit = -1;
+    wait_for_cycle(turn_begin + 200);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_after);
+    foreach (seen[k]) seen[k] = counts_after[k] - counts_before[k];
+
+    // Outcomes of the requests from t0 to turn_begin + 40
+    for (int j = 0; j < 3; j++) begin
+      meet_append(turn_first, int'(v) + j, 0, 40);
+      meet_append(recentre_first, int'(v) + j, 0, 40);
+    end
+    meet_append(turn_first, -1, 0, 1);
+    meet_append(turn_first, int'(v) + 1000, 0, 40);
+    meet_append(recentre_first, int'(v) + 1000, 0, 40);
+    meet_append(recentre_first, int'(v) + 1001, 0, 1);
+    foreach (turn_counts[k]) begin
+      turn_counts[k] = 0;
+      recentre_counts[k] = 0;
+    end
+    turn_counts[RX_ACCEPTED] = 5;
+    turn_counts[RX_DROPPED] = 1;
+    turn_counts[RX_LOST] = 1;
+    recentre_counts[RX_ACCEPTED] = 5;
+    recentre_counts[RX_DROPPED] = 1;
+    matched = meet_placed() &&
+              ((meet_mismatches(t0, turn_first) == 0 && same_counts(seen, turn_counts)) ||
+               (meet_mismatches(t0, recentre_first) == 0 && same_counts(seen, recentre_counts)));
+
+    seen_text = $sformatf("turns %s %s %s, then", meet_label(t0), meet_label(t0 + 40), meet_label(t0 + 80));
+    for (int i = 0; i < 3; i++) begin
+      longint due;
+      due = turn_begin + ANSWER_LATENCY + i;
+      seen_text = {seen_text, $sformatf(" 0x%02h", exact_answers.exists(due) ? exact_answers[due] : 8'h00)};
+    end
+    seen_text = {seen_text, $sformatf(" (byte 0 of %0d is 0x%02h), ", v + 16'd1000,
+                                      meet_payload[int'(v) + 1000][7:0]), clear_counts_text(seen)};
+    line = $sformatf("MEET RECENTRE (last beat of %0d with the fourth turn begin): seen %s; expected idle then %0d, %s or %0d at once, %s; %s",
+                     v + 16'd1000, seen_text, v + 16'd1000, clear_counts_text(turn_counts), v + 16'd1000,
+                     clear_counts_text(recentre_counts), matched ? "PASS" : "MISS");
+    $display("%s", line);
+    if (!matched) fail({"lost turn that meets a re-centre: seen ", seen_text});
+    meet_close();
   endtask
 
   // RESETS
@@ -2098,17 +2381,7 @@
   endtask
 
   task clear_read_counts(output int counts[6]);
-    for (int k = 0; k < 6; k++) begin
-      bit [31:0] rdata;
-      bit refused;
-      bit aborted;
-      longint setup;
-      longint done;
-      apb_transfer(0, circuit_register(clear_circuit, OFFSET_COUNTERS + 6'(4 * k)), 0, rdata, refused, setup, done,
-                   aborted);
-      check(!refused && !aborted, $sformatf("read of counter 0x%02h ended with pslverr", 'h20 + 4 * k));
-      counts[k] = int'(rdata);
-    end
+    read_counts_unmodelled(clear_circuit, counts);
   endtask
 
   task clear_wait_beats(int count);
