@@ -158,6 +158,7 @@ class ces_bench;
   longint    unmodelled_beats[$];   // cycles in which its beats were taken
   bit        clear_watched;         // the build watches the enable's clear
   longint    clear_cycles[$];       // cycles of that circuit's clears
+  real       core_edge_ns;          // time of the latest clk_core edge
 
   // REPORTING
   function void fail(string text);
@@ -459,6 +460,7 @@ class ces_bench;
 
   task clock_edge();
     cycle = cycle + 1;
+    core_edge_ns = $realtime;
     if (bench_running) begin
       monitor();
       drive_egress();

@@ -872,12 +872,194 @@
     open_circuit(17, 4, 10, 2, 8'h17, 7'd17);
     for (int q = 0; q < 8; q++) send(17, 16'(q), q % 3 == 0 ? 0 : 3 * q);
     wait_egress_empty();
+    window_write_case();
 
     quiesce();
     check_registers(circuits, accepted_total);
     check(freq_words_of(15) == 8, $sformatf("circuit 15 sent %0d words, expected 8", freq_words_of(15)));
     check(freq_words_of(16) == 2, $sformatf("circuit 16 sent %0d words, expected 2", freq_words_of(16)));
     check(freq_words_of(17) == 2, $sformatf("circuit 17 sent %0d words, expected 2", freq_words_of(17)));
+  endtask
+
+  // ACR_CONTROL WRITE DURING AN UPDATE
+  // WINDOW rises from 0 to 1 at a swept point of the update of every other packet, and falls back to 0 well ahead
+  // of the next packet. One update uses one WINDOW, so the bench follows the ACR state under both values and every
+  // word must fit one of them. The telling case is a rise that meets a window end with c = 0. The window test then
+  // passes under WINDOW 0, so the reference must fall by u x frames / 256 and not by twice that, and the next word
+  // shows which. The delay alternates by 3,000 cycles so that u is large.
+  localparam int WINDOW_CIRCUIT = 18;
+  localparam bit [31:0] WINDOW_NOMINAL = 32'h1000_0000;
+  localparam int WINDOW_LEAD = 11;        // chosen pclk edge to the first cycle with the new WINDOW, as on the RTL
+
+  acr_state_t window_states[$];           // ACR states that fit every word so far
+  bit         window_judged;
+  string      window_missed;
+
+  function bit [31:0] window_control(int window);
+    return {13'b0, 3'(window), 3'b0, 5'd6, 3'b0, 5'd12};
+  endfunction
+
+  function bit same_acr(acr_state_t a, acr_state_t b);
+    return a.minimum == b.minimum && a.count == b.count && a.reference == b.reference &&
+           a.integrator == b.integrator;
+  endfunction
+
+  // With rise, the write that takes WINDOW to 1 starts from a pclk edge chosen so that the first cycle with the new
+  // value comes offset cycles after the cycle in which the port takes the second header beat.
+  task window_packet(bit [15:0] sequence_number, int index, bit recentre, bit rise, int offset);
+    beat_t beats[$];
+    real edge_ns;
+    longint edge_cycle;
+    longint header;
+    longint seen_header;
+    longint last;
+    longint latest;
+    bit [31:0] stamp;
+    bit [31:0] delay;
+    int first_beat;
+    int windows[$];
+    acr_state_t next_states[$];
+    bit sent;
+    bit [31:0] word;
+    string fits;
+    string place;
+    string line;
+    int guard;
+
+    // Packet, and the write that meets it
+    exact_words.delete();
+    exact_word_cycles.delete();
+    first_beat = unmodelled_beats.size();
+    header = 0;
+    if (rise) begin
+      clear_find_edge(cycle + 30, edge_ns, edge_cycle);
+      header = edge_cycle + WINDOW_LEAD - offset;
+    end
+    @(negedge vif.clk_core);
+    if (!rise) header = cycle + 3;
+    check(header >= cycle + 3 && in_queue.size() == 0, $sformatf("packet %0d cannot be placed", sequence_number));
+    stamp = 32'(header) - (32'h0040_0000 + (index % 2 == 1 ? 32'd3000 : 32'd0));
+    make_packet(beats, WINDOW_CIRCUIT, bench_ssrc_base, sequence_number, stamp, 40, WINDOW_CIRCUIT);
+    beats[0].pause = header >= cycle + 3 ? int'(header - cycle - 3) : 0;
+    foreach (beats[i]) in_queue.push_back(beats[i]);
+    if (rise) begin
+      while ($realtime < edge_ns - 0.001) @(posedge vif.pclk);
+      write_expect(REG_ACR_CONTROL, window_control(1), 0, "WINDOW 1 during an update");
+    end
+
+    // Its word
+    guard = 0;
+    while (unmodelled_beats.size() < first_beat + 7 && guard < 2000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    if (unmodelled_beats.size() < first_beat + 7) begin
+      fail($sformatf("packet %0d never taken", sequence_number));
+      window_judged = 0;
+      return;
+    end
+    seen_header = unmodelled_beats[first_beat + 1];
+    last = unmodelled_beats[first_beat + 6];
+    check(seen_header == header, $sformatf("header of packet %0d taken in cycle %0d, not %0d", sequence_number,
+                                           seen_header, header));
+    latest = (seen_header + 9 > last ? seen_header + 9 : last) + 3;
+    wait_for_cycle(latest + 2);
+    sent = 0;
+    word = 0;
+    foreach (exact_words[w]) begin
+      if (!sent && exact_word_cycles[w] >= seen_header + 9 && exact_word_cycles[w] <= latest) begin
+        sent = 1;
+        word = exact_words[w];
+      end else begin
+        fail($sformatf("frequency word 0x%08h in cycle %0d, outside the window of packet %0d", exact_words[w],
+                       exact_word_cycles[w], sequence_number));
+      end
+    end
+    if (rise) begin
+      wait_cycles(4);
+      write_expect(REG_ACR_CONTROL, window_control(0), 0, "WINDOW back to 0");
+      wait_cycles(12);
+    end
+
+    // States that fit the word, under each WINDOW that the update may use
+    delay = 32'(seen_header) - stamp;
+    windows.push_back(0);
+    if (rise) windows.push_back(1);
+    fits = "";
+    foreach (window_states[i]) begin
+      foreach (windows[w]) begin
+        acr_state_t state;
+        acr_result_t result;
+        bit known;
+        state = window_states[i];
+        result = acr_step(state, delay[23:0], recentre, 12, 6, windows[w], 40, WINDOW_NOMINAL);
+        if (result.send == sent && (!sent || result.word == word)) begin
+          known = 0;
+          foreach (next_states[k]) if (same_acr(next_states[k], state)) known = 1;
+          if (!known) next_states.push_back(state);
+          fits = {fits, $sformatf(" %0d", windows[w])};
+        end
+      end
+    end
+
+    if (rise) place = $sformatf("WINDOW 1 from header + %0d", offset);
+    else if (recentre) place = "re-centre";
+    else place = "WINDOW 0 well ahead";
+    line = $sformatf("WINDOW packet %0d (%s): ", sequence_number, place);
+    if (sent) line = {line, $sformatf("word 0x%08h", word)};
+    else line = {line, "no word"};
+    if (!window_judged) begin
+      line = {line, ", not judged after an earlier miss"};
+    end else if (next_states.size() > 0) begin
+      line = {line, ", fits WINDOW", fits, "; PASS"};
+      window_states = next_states;
+    end else begin
+      line = {line, ", fits no WINDOW; MISS"};
+      fail($sformatf("packet %0d (%s): %s fits no WINDOW", sequence_number, place,
+                     sent ? $sformatf("word 0x%08h", word) : "no word"));
+      window_missed = {window_missed, $sformatf(" %0d", sequence_number)};
+      window_judged = 0;
+    end
+    $display("%s", line);
+  endtask
+
+  // On the RTL the window test reads WINDOW in the fifth cycle after the header and the reference advance in the
+  // eighth, so offsets 6 to 8 fall between the two. A miss ends the judging of its round, so each round ends on one
+  // of them.
+  task window_write_case();
+    int offsets[3][5] = '{'{0, 1, 2, 3, 6}, '{4, 5, 9, 10, 7}, '{11, 12, 13, 2, 8}};
+    acr_state_t zero;
+    bit [15:0] first;
+
+    zero.minimum = 0;
+    zero.count = 0;
+    zero.reference = 0;
+    zero.integrator = 0;
+    window_missed = "";
+    set_acr(12, 6, 0, WINDOW_NOMINAL);
+    first = 16'd4000;
+    for (int round = 0; round < 3; round++) begin
+      open_circuit(WINDOW_CIRCUIT, 1, 40, 1, 8'h18, 7'(WINDOW_CIRCUIT));
+      unmodelled_circuit = WINDOW_CIRCUIT;
+      exact_circuit = WINDOW_CIRCUIT;
+      window_states.delete();
+      window_states.push_back(zero);
+      window_judged = 1;
+      window_packet(first, 0, 1, 0, 0);
+      for (int pair = 0; pair < 5; pair++) begin
+        window_packet(first + 16'(1 + 2 * pair), 1 + 2 * pair, 0, 1, offsets[round][pair]);
+        window_packet(first + 16'(2 + 2 * pair), 2 + 2 * pair, 0, 0, 0);
+      end
+      wait_egress_empty();
+      close_circuit(WINDOW_CIRCUIT);
+      first = first + 16'd100;
+    end
+    unmodelled_circuit = -1;
+    exact_circuit = -1;
+    exact_words.delete();
+    exact_word_cycles.delete();
+    if (window_missed == "") window_missed = " none";
+    $display("WINDOW SUMMARY: misses at packets:%s", window_missed);
   endtask
 
   // INGRESS
@@ -2351,7 +2533,6 @@
 
   int         clear_circuit;
   int         clear_lead;
-  real        clear_core_edge_ns;
   bit [15:0]  clear_next;
   bit [31:0]  clear_stamp_base;
   acr_state_t clear_acr;
@@ -2405,7 +2586,7 @@
     @(posedge vif.pclk);
     start_ns = $realtime;
     start_cycle = cycle;
-    phase_ns = start_ns - clear_core_edge_ns;
+    phase_ns = start_ns - core_edge_ns;
     edge_ns = start_ns;
     edge_cycle = -1;
     for (int j = 0; j < 2000 && edge_cycle < 0; j++) begin
@@ -2710,12 +2891,6 @@
     unmodelled_circuit = clear_circuit;
     exact_circuit = clear_circuit;
     clear_missed = "";
-    fork
-      forever begin
-        @(posedge vif.clk_core);
-        clear_core_edge_ns = $realtime;
-      end
-    join_none
 
     set_ssrc_base(32'h6C1E_A500);
     set_acr(10, 6, 0, 32'h4000_0000);
