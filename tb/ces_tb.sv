@@ -561,12 +561,15 @@ class ces_bench;
   endtask
 
   // RESETS
-  task core_reset_pulse(real length_ns);
+  // With hold_egress the far end keeps offering its beats while rst_n is low
+  task core_reset_pulse(real length_ns, bit hold_egress = 0);
     vif.rst_n = 0;
     reset_fall = cycle;
     reset_rise = cycle + 1000000;
-    vif.psn_in_valid = 0;
-    in_queue.delete();
+    if (!hold_egress) begin
+      vif.psn_in_valid = 0;
+      in_queue.delete();
+    end
     out_beats = 0;
     model.core_reset(cycle);
     ready_late_reported = 0;

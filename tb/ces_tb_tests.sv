@@ -2289,6 +2289,50 @@
     apb_transfer(write, address, wdata, rdata, refused, last_setup, last_done, aborted);
   endtask
 
+  // PORT CLOSED IN RESET
+  // The far end holds psn_in_valid high while rst_n falls between two clk_core edges. Edges 1 and 2 after the fall
+  // take it through the synchronizer and edge 3 through the reset stages, so from the cycle ending with edge 4 the
+  // reassembler is held in reset and must take no beat.
+  task reset_port_case(real fraction);
+    beat_t beats[$];
+    bit ready_seen[12];
+    bit valid_seen[12];
+    longint fall;
+    string pattern;
+    bit closed;
+
+    for (int n = 0; n < 4; n++) begin
+      make_packet(beats, 0, ~bench_ssrc_base, 16'(n), 0, 40, -1);
+      foreach (beats[i]) in_queue.push_back(beats[i]);
+    end
+    wait_cycles(8);
+    @(posedge vif.clk_core);
+    #(fraction * core_period_ns);
+    fall = cycle;
+    fork
+      core_reset_pulse(core_reset_ns, 1);
+      for (int k = 1; k <= 12; k++) begin
+        wait_for_cycle(fall + k - 1);
+        ready_seen[k - 1] = vif.psn_in_ready === 1'b1;
+        valid_seen[k - 1] = vif.psn_in_valid;
+      end
+    join
+    in_queue.delete();
+
+    closed = 1;
+    pattern = "";
+    for (int k = 1; k <= 12; k++) begin
+      pattern = {pattern, ready_seen[k - 1] ? " 1" : " 0"};
+      if (k >= 4 && (ready_seen[k - 1] || !valid_seen[k - 1])) closed = 0;
+    end
+    $display("RESET PORT (rst_n fell %0.2f ns after an edge): psn_in_ready in the cycles ending with edges 1 to 12 after the fall:%s; expected 0 from edge 4 with psn_in_valid high; %s",
+             fraction * core_period_ns, pattern, closed ? "PASS" : "MISS");
+    if (!closed) fail($sformatf("psn_in_ready after rst_n fell %0.2f ns after an edge:%s", fraction * core_period_ns,
+                                pattern));
+    stop_generators();
+    wait_ready();
+  endtask
+
   task test_reset_core();
     int circuits[$] = '{0, 6, 11, 19, CIRCUITS - 2, CIRCUITS - 1};
     bit [31:0] rdata;
@@ -2338,6 +2382,11 @@
       read_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after rst_n at pclk edge %0d", edge_number));
     end
     traffic_after_reset(CIRCUITS - 3, "traffic after rst_n during APB accesses");
+
+    // Port closed from the first cycle of reset, with rst_n falling early, midway and late in the cycle
+    reset_port_case(0.1);
+    reset_port_case(0.5);
+    reset_port_case(0.9);
   endtask
 
   task test_reset_apb();
