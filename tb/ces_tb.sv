@@ -135,6 +135,7 @@ class ces_bench;
 
   // Requests that a directed test places to the cycle, on one circuit that the race guard then leaves alone
   int        exact_circuit;
+  int        stream_circuit;        // requested in every cycle, each time with ts_out_fsync
   longint    plan_cycles[$];
   int        plan_offsets[$];        // cycles after the next second header beat of the circuit
   longint    exact_arrivals[$];
@@ -157,6 +158,7 @@ class ces_bench;
   longint    unmodelled_beats[$];   // cycles in which its beats were taken
   bit        clear_watched;         // the build watches the enable's clear
   longint    clear_cycles[$];       // cycles of that circuit's clears
+  real       core_edge_ns;          // time of the latest clk_core edge
 
   // REPORTING
   function void fail(string text);
@@ -277,6 +279,10 @@ class ces_bench;
     if (plan_cycles.size() > 0 && plan_cycles[0] == cycle + 1) begin
       void'(plan_cycles.pop_front());
       drive_request(exact_circuit, 0);
+      return;
+    end
+    if (stream_circuit >= 0) begin
+      drive_request(stream_circuit, 1);
       return;
     end
     if (request_rate == 0) return;
@@ -405,7 +411,8 @@ class ces_bench;
       bit checked;
       requests_made++;
       value = model.request(int'(vif.ts_out_circuit), vif.ts_out_fsync, cycle);
-      checked = !(cycle >= reset_fall - 12 && cycle <= reset_rise + 6);
+      checked = !(cycle >= reset_fall - 12 && cycle <= reset_rise + 6) &&
+                int'(vif.ts_out_circuit) != unmodelled_circuit;
       model.expect_answer(cycle + ANSWER_LATENCY, value, checked, int'(vif.ts_out_circuit));
     end
     if (exact_circuit >= 0 && model.answers.size() > 0 && model.answers[0].due == cycle &&
@@ -453,6 +460,7 @@ class ces_bench;
 
   task clock_edge();
     cycle = cycle + 1;
+    core_edge_ns = $realtime;
     if (bench_running) begin
       monitor();
       drive_egress();
@@ -553,12 +561,15 @@ class ces_bench;
   endtask
 
   // RESETS
-  task core_reset_pulse(real length_ns);
+  // With hold_egress the far end keeps offering its beats while rst_n is low
+  task core_reset_pulse(real length_ns, bit hold_egress = 0);
     vif.rst_n = 0;
     reset_fall = cycle;
     reset_rise = cycle + 1000000;
-    vif.psn_in_valid = 0;
-    in_queue.delete();
+    if (!hold_egress) begin
+      vif.psn_in_valid = 0;
+      in_queue.delete();
+    end
     out_beats = 0;
     model.core_reset(cycle);
     ready_late_reported = 0;
@@ -620,6 +631,7 @@ class ces_bench;
     work_pointer = 0;
     malformed_header_errors = 0;
     exact_circuit = -1;
+    stream_circuit = -1;
     unmodelled_circuit = -1;
     clear_watched = 0;
     for (int c = 0; c < CIRCUITS; c++) begin

@@ -122,6 +122,11 @@
     while (in_queue.size() >= beats) @(posedge vif.clk_core);
   endtask
 
+  // Returns in the cycle that ends with edge target, after that cycle's inputs are driven
+  task wait_for_cycle(longint target);
+    while (cycle < target) @(negedge vif.clk_core);
+  endtask
+
   function int lag(int c, bit [15:0] sequence_number);
     circuit_model cm;
     cm = model.circuit[c];
@@ -235,6 +240,21 @@
     read_value(circuit_register(c, OFFSET_COUNTERS + 6'(4 * which)), data);
     check(data == 32'(value), $sformatf("%s: counter 0x%02h of circuit %0d is %0d, expected %0d", why,
                                         'h20 + 4 * which, c, data, value));
+  endtask
+
+  // Counters of a circuit that the model does not follow, read past the model's checks
+  task read_counts_unmodelled(int c, output int counts[6]);
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] rdata;
+      bit refused;
+      bit aborted;
+      longint setup;
+      longint done;
+      apb_transfer(0, circuit_register(c, OFFSET_COUNTERS + 6'(4 * k)), 0, rdata, refused, setup, done, aborted);
+      check(!refused && !aborted, $sformatf("read of counter 0x%02h of circuit %0d ended with pslverr", 'h20 + 4 * k,
+                                            c));
+      counts[k] = int'(rdata);
+    end
   endtask
 
   function int freq_words_of(int c);
@@ -852,12 +872,194 @@
     open_circuit(17, 4, 10, 2, 8'h17, 7'd17);
     for (int q = 0; q < 8; q++) send(17, 16'(q), q % 3 == 0 ? 0 : 3 * q);
     wait_egress_empty();
+    window_write_case();
 
     quiesce();
     check_registers(circuits, accepted_total);
     check(freq_words_of(15) == 8, $sformatf("circuit 15 sent %0d words, expected 8", freq_words_of(15)));
     check(freq_words_of(16) == 2, $sformatf("circuit 16 sent %0d words, expected 2", freq_words_of(16)));
     check(freq_words_of(17) == 2, $sformatf("circuit 17 sent %0d words, expected 2", freq_words_of(17)));
+  endtask
+
+  // ACR_CONTROL WRITE DURING AN UPDATE
+  // WINDOW rises from 0 to 1 at a swept point of the update of every other packet, and falls back to 0 well ahead
+  // of the next packet. One update uses one WINDOW, so the bench follows the ACR state under both values and every
+  // word must fit one of them. The telling case is a rise that meets a window end with c = 0. The window test then
+  // passes under WINDOW 0, so the reference must fall by u x frames / 256 and not by twice that, and the next word
+  // shows which. The delay alternates by 3,000 cycles so that u is large.
+  localparam int WINDOW_CIRCUIT = 18;
+  localparam bit [31:0] WINDOW_NOMINAL = 32'h1000_0000;
+  localparam int WINDOW_LEAD = 11;        // chosen pclk edge to the first cycle with the new WINDOW, as on the RTL
+
+  acr_state_t window_states[$];           // ACR states that fit every word so far
+  bit         window_judged;
+  string      window_missed;
+
+  function bit [31:0] window_control(int window);
+    return {13'b0, 3'(window), 3'b0, 5'd6, 3'b0, 5'd12};
+  endfunction
+
+  function bit same_acr(acr_state_t a, acr_state_t b);
+    return a.minimum == b.minimum && a.count == b.count && a.reference == b.reference &&
+           a.integrator == b.integrator;
+  endfunction
+
+  // With rise, the write that takes WINDOW to 1 starts from a pclk edge chosen so that the first cycle with the new
+  // value comes offset cycles after the cycle in which the port takes the second header beat.
+  task window_packet(bit [15:0] sequence_number, int index, bit recentre, bit rise, int offset);
+    beat_t beats[$];
+    real edge_ns;
+    longint edge_cycle;
+    longint header;
+    longint seen_header;
+    longint last;
+    longint latest;
+    bit [31:0] stamp;
+    bit [31:0] delay;
+    int first_beat;
+    int windows[$];
+    acr_state_t next_states[$];
+    bit sent;
+    bit [31:0] word;
+    string fits;
+    string place;
+    string line;
+    int guard;
+
+    // Packet, and the write that meets it
+    exact_words.delete();
+    exact_word_cycles.delete();
+    first_beat = unmodelled_beats.size();
+    header = 0;
+    if (rise) begin
+      clear_find_edge(cycle + 30, edge_ns, edge_cycle);
+      header = edge_cycle + WINDOW_LEAD - offset;
+    end
+    @(negedge vif.clk_core);
+    if (!rise) header = cycle + 3;
+    check(header >= cycle + 3 && in_queue.size() == 0, $sformatf("packet %0d cannot be placed", sequence_number));
+    stamp = 32'(header) - (32'h0040_0000 + (index % 2 == 1 ? 32'd3000 : 32'd0));
+    make_packet(beats, WINDOW_CIRCUIT, bench_ssrc_base, sequence_number, stamp, 40, WINDOW_CIRCUIT);
+    beats[0].pause = header >= cycle + 3 ? int'(header - cycle - 3) : 0;
+    foreach (beats[i]) in_queue.push_back(beats[i]);
+    if (rise) begin
+      while ($realtime < edge_ns - 0.001) @(posedge vif.pclk);
+      write_expect(REG_ACR_CONTROL, window_control(1), 0, "WINDOW 1 during an update");
+    end
+
+    // Its word
+    guard = 0;
+    while (unmodelled_beats.size() < first_beat + 7 && guard < 2000) begin
+      @(posedge vif.clk_core);
+      guard++;
+    end
+    if (unmodelled_beats.size() < first_beat + 7) begin
+      fail($sformatf("packet %0d never taken", sequence_number));
+      window_judged = 0;
+      return;
+    end
+    seen_header = unmodelled_beats[first_beat + 1];
+    last = unmodelled_beats[first_beat + 6];
+    check(seen_header == header, $sformatf("header of packet %0d taken in cycle %0d, not %0d", sequence_number,
+                                           seen_header, header));
+    latest = (seen_header + 9 > last ? seen_header + 9 : last) + 3;
+    wait_for_cycle(latest + 2);
+    sent = 0;
+    word = 0;
+    foreach (exact_words[w]) begin
+      if (!sent && exact_word_cycles[w] >= seen_header + 9 && exact_word_cycles[w] <= latest) begin
+        sent = 1;
+        word = exact_words[w];
+      end else begin
+        fail($sformatf("frequency word 0x%08h in cycle %0d, outside the window of packet %0d", exact_words[w],
+                       exact_word_cycles[w], sequence_number));
+      end
+    end
+    if (rise) begin
+      wait_cycles(4);
+      write_expect(REG_ACR_CONTROL, window_control(0), 0, "WINDOW back to 0");
+      wait_cycles(12);
+    end
+
+    // States that fit the word, under each WINDOW that the update may use
+    delay = 32'(seen_header) - stamp;
+    windows.push_back(0);
+    if (rise) windows.push_back(1);
+    fits = "";
+    foreach (window_states[i]) begin
+      foreach (windows[w]) begin
+        acr_state_t state;
+        acr_result_t result;
+        bit known;
+        state = window_states[i];
+        result = acr_step(state, delay[23:0], recentre, 12, 6, windows[w], 40, WINDOW_NOMINAL);
+        if (result.send == sent && (!sent || result.word == word)) begin
+          known = 0;
+          foreach (next_states[k]) if (same_acr(next_states[k], state)) known = 1;
+          if (!known) next_states.push_back(state);
+          fits = {fits, $sformatf(" %0d", windows[w])};
+        end
+      end
+    end
+
+    if (rise) place = $sformatf("WINDOW 1 from header + %0d", offset);
+    else if (recentre) place = "re-centre";
+    else place = "WINDOW 0 well ahead";
+    line = $sformatf("WINDOW packet %0d (%s): ", sequence_number, place);
+    if (sent) line = {line, $sformatf("word 0x%08h", word)};
+    else line = {line, "no word"};
+    if (!window_judged) begin
+      line = {line, ", not judged after an earlier miss"};
+    end else if (next_states.size() > 0) begin
+      line = {line, ", fits WINDOW", fits, "; PASS"};
+      window_states = next_states;
+    end else begin
+      line = {line, ", fits no WINDOW; MISS"};
+      fail($sformatf("packet %0d (%s): %s fits no WINDOW", sequence_number, place,
+                     sent ? $sformatf("word 0x%08h", word) : "no word"));
+      window_missed = {window_missed, $sformatf(" %0d", sequence_number)};
+      window_judged = 0;
+    end
+    $display("%s", line);
+  endtask
+
+  // On the RTL the window test reads WINDOW in the fifth cycle after the header and the reference advance in the
+  // eighth, so offsets 6 to 8 fall between the two. A miss ends the judging of its round, so each round ends on one
+  // of them.
+  task window_write_case();
+    int offsets[3][5] = '{'{0, 1, 2, 3, 6}, '{4, 5, 9, 10, 7}, '{11, 12, 13, 2, 8}};
+    acr_state_t zero;
+    bit [15:0] first;
+
+    zero.minimum = 0;
+    zero.count = 0;
+    zero.reference = 0;
+    zero.integrator = 0;
+    window_missed = "";
+    set_acr(12, 6, 0, WINDOW_NOMINAL);
+    first = 16'd4000;
+    for (int round = 0; round < 3; round++) begin
+      open_circuit(WINDOW_CIRCUIT, 1, 40, 1, 8'h18, 7'(WINDOW_CIRCUIT));
+      unmodelled_circuit = WINDOW_CIRCUIT;
+      exact_circuit = WINDOW_CIRCUIT;
+      window_states.delete();
+      window_states.push_back(zero);
+      window_judged = 1;
+      window_packet(first, 0, 1, 0, 0);
+      for (int pair = 0; pair < 5; pair++) begin
+        window_packet(first + 16'(1 + 2 * pair), 1 + 2 * pair, 0, 1, offsets[round][pair]);
+        window_packet(first + 16'(2 + 2 * pair), 2 + 2 * pair, 0, 0, 0);
+      end
+      wait_egress_empty();
+      close_circuit(WINDOW_CIRCUIT);
+      first = first + 16'd100;
+    end
+    unmodelled_circuit = -1;
+    exact_circuit = -1;
+    exact_words.delete();
+    exact_word_cycles.delete();
+    if (window_missed == "") window_missed = " none";
+    $display("WINDOW SUMMARY: misses at packets:%s", window_missed);
   endtask
 
   // INGRESS
@@ -1436,6 +1638,8 @@
     set_playout_control(0, 0);
 
     late_turn_cases();
+    meet_adapt_case();
+    meet_recentre_case();
 
     quiesce();
     circuits.push_back(7);
@@ -1710,6 +1914,267 @@
     wait_cycles(RACE_GUARD + 12);
   endtask
 
+  // ORDERS AT A TURN BEGIN
+  // One circuit of one timeslot and 40 frames is requested in every cycle, so its turns are 40 cycles long and begin
+  // at known cycles. The model does not follow this circuit. Each case accepts every order that the interface allows
+  // where a packet's last beat meets a turn begin, and nothing else.
+  localparam int MEET_CIRCUIT = 10;
+  localparam bit [7:0] MEET_IDLE = 8'hA5;
+
+  bit [319:0] meet_payload[int];     // payload bytes by sequence number
+  int         meet_firsts[$];        // index of a train's first beat among the circuit's beats
+  int         meet_beats[$];
+  longint     meet_lasts[$];
+
+  task meet_open(bit adapt);
+    set_playout_control(0, adapt);
+    open_circuit(MEET_CIRCUIT, 1, 40, 1, MEET_IDLE, 7'(MEET_CIRCUIT));
+    far_stamp_base[MEET_CIRCUIT] = rng.next();
+    far_sequence_base[MEET_CIRCUIT] = 0;
+    unmodelled_circuit = MEET_CIRCUIT;
+    exact_circuit = MEET_CIRCUIT;
+    exact_answers.delete();
+    meet_payload.delete();
+    meet_firsts.delete();
+    meet_beats.delete();
+    meet_lasts.delete();
+  endtask
+
+  task meet_close();
+    stream_circuit = -1;
+    wait_egress_empty();
+    close_circuit(MEET_CIRCUIT);
+    set_playout_control(0, 0);
+    unmodelled_circuit = -1;
+    exact_circuit = -1;
+    exact_words.delete();
+    exact_word_cycles.delete();
+  endtask
+
+  // Packets with consecutive sequence numbers, back to back, so that the port takes the last beat of the last one
+  // in the given cycle
+  task meet_place(bit [15:0] first_sequence, int count, longint last_cycle);
+    beat_t train[$];
+    for (int n = 0; n < count; n++) begin
+      beat_t beats[$];
+      bit [15:0] sequence_number;
+      bit [319:0] bytes;
+      sequence_number = first_sequence + 16'(n);
+      make_packet(beats, MEET_CIRCUIT, bench_ssrc_base, sequence_number, far_stamp(MEET_CIRCUIT, sequence_number), 40,
+                  MEET_CIRCUIT);
+      for (int i = 0; i < 40; i++) bytes[8 * i +: 8] = beats[2 + i / 8].data[8 * (i % 8) +: 8];
+      meet_payload[int'(sequence_number)] = bytes;
+      foreach (beats[i]) train.push_back(beats[i]);
+    end
+    check(cycle < last_cycle - train.size() - 1, $sformatf("packet %0d cannot end in cycle %0d", first_sequence,
+                                                           last_cycle));
+    wait_for_cycle(last_cycle - train.size() - 1);
+    check(in_queue.size() == 0, $sformatf("packet %0d placed behind other beats", first_sequence));
+    meet_firsts.push_back(unmodelled_beats.size());
+    meet_beats.push_back(train.size());
+    meet_lasts.push_back(last_cycle);
+    foreach (train[i]) in_queue.push_back(train[i]);
+  endtask
+
+  function bit meet_placed();
+    bit placed;
+    placed = 1;
+    foreach (meet_lasts[i]) begin
+      int last;
+      last = meet_firsts[i] + meet_beats[i] - 1;
+      if (unmodelled_beats.size() <= last || unmodelled_beats[last] != meet_lasts[i]) begin
+        fail($sformatf("a last beat meant for cycle %0d was not taken then", meet_lasts[i]));
+        placed = 0;
+      end
+    end
+    return placed;
+  endfunction
+
+  // Expected answers: count bytes of a packet from byte first, or of the idle pattern for sequence number -1
+  function void meet_append(ref bit [7:0] expected[$], input int sequence_number, input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      if (sequence_number >= 0 && meet_payload.exists(sequence_number)) begin
+        expected.push_back(meet_payload[sequence_number][8 * i +: 8]);
+      end else begin
+        expected.push_back(MEET_IDLE);
+      end
+    end
+  endfunction
+
+  function int meet_mismatches(longint first_request, bit [7:0] expected[$]);
+    int misses;
+    misses = 0;
+    foreach (expected[i]) begin
+      longint due;
+      due = first_request + ANSWER_LATENCY + i;
+      if (!exact_answers.exists(due) || exact_answers[due] != expected[i]) misses++;
+    end
+    return misses;
+  endfunction
+
+  // The packet whose bytes answer the 40 requests from first_request, or idle, or other
+  function string meet_label(longint first_request);
+    bit idle;
+    idle = 1;
+    foreach (meet_payload[q]) begin
+      bit [7:0] expected[$];
+      if (q >= 0) begin
+        meet_append(expected, q, 0, 40);
+        if (meet_mismatches(first_request, expected) == 0) return $sformatf("%0d", q);
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      longint due;
+      due = first_request + ANSWER_LATENCY + i;
+      if (!exact_answers.exists(due) || exact_answers[due] != MEET_IDLE) idle = 0;
+    end
+    return idle ? "idle" : "other";
+  endfunction
+
+  function bit same_counts(int seen[6], int expected[6]);
+    foreach (seen[k]) if (seen[k] != expected[k]) return 0;
+    return 1;
+  endfunction
+
+  // Every turn closes a window. The port takes the last beat of q + 3 in the cycle of its turn begin, and the other
+  // packets 20 cycles ahead of their turns. Either the turn plays q + 3, with a fill of at least the target, or the
+  // turn is lost, its fill of 0 makes the next turn a pause, and q + 4 plays one turn later.
+  task meet_adapt_case();
+    bit [15:0] q;
+    longint t0;
+    int counts_before[6];
+    int counts_after[6];
+    int seen[6];
+    int played_counts[6];
+    int paused_counts[6];
+    bit [7:0] played[$];
+    bit [7:0] paused[$];
+    bit matched;
+    string seen_text;
+    string line;
+
+    q = 16'd500;
+    meet_open(1);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_before);
+    meet_place(q, 1, cycle + 20);
+    wait_cycles(20);
+    wait_for_cycle(cycle + 1);
+    stream_circuit = MEET_CIRCUIT;
+    t0 = cycle + 2;
+    meet_place(q + 16'd1, 1, t0 + 20);
+    meet_place(q + 16'd2, 1, t0 + 60);
+    meet_place(q + 16'd3, 1, t0 + 120);
+    meet_place(q + 16'd4, 1, t0 + 140);
+    meet_place(q + 16'd5, 1, t0 + 180);
+    wait_for_cycle(t0 + 238);
+    stream_circuit = -1;
+    wait_cycles(200);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_after);
+    foreach (seen[k]) seen[k] = counts_after[k] - counts_before[k];
+
+    // Outcomes
+    for (int j = 0; j < 6; j++) meet_append(played, int'(q) + j, 0, 40);
+    for (int j = 0; j < 3; j++) meet_append(paused, int'(q) + j, 0, 40);
+    meet_append(paused, -1, 0, 80);
+    meet_append(paused, int'(q) + 4, 0, 40);
+    foreach (played_counts[k]) begin
+      played_counts[k] = 0;
+      paused_counts[k] = 0;
+    end
+    played_counts[RX_ACCEPTED] = 6;
+    paused_counts[RX_ACCEPTED] = 5;
+    paused_counts[RX_LOST] = 1;
+    paused_counts[RX_LATE] = 1;
+    matched = meet_placed() &&
+              ((meet_mismatches(t0, played) == 0 && same_counts(seen, played_counts)) ||
+               (meet_mismatches(t0, paused) == 0 && same_counts(seen, paused_counts)));
+
+    seen_text = "turns";
+    for (int j = 0; j < 6; j++) seen_text = {seen_text, " ", meet_label(t0 + 40 * j)};
+    seen_text = {seen_text, ", ", clear_counts_text(seen)};
+    line = $sformatf("MEET ADAPT (last beat of %0d with its turn begin): seen %s; expected turns %0d to %0d, %s or turns %0d %0d %0d idle idle %0d, %s; %s",
+                     q + 16'd3, seen_text, q, q + 16'd5, clear_counts_text(played_counts), q, q + 16'd1, q + 16'd2,
+                     q + 16'd4, clear_counts_text(paused_counts), matched ? "PASS" : "MISS");
+    $display("%s", line);
+    if (!matched) fail({"played turn and window end of a packet that meets its turn begin: seen ", seen_text});
+    meet_close();
+  endtask
+
+  // Without adaptation, the fourth turn has no packet, and the port takes the last beat of a re-centring packet in
+  // the cycle of that turn's first request. Either the turn comes first, is lost and counted, and the circuit then
+  // starts on the next request, or the re-centre comes first and that request already takes byte 0.
+  task meet_recentre_case();
+    bit [15:0] v;
+    longint t0;
+    longint turn_begin;
+    int counts_before[6];
+    int counts_after[6];
+    int seen[6];
+    int turn_counts[6];
+    int recentre_counts[6];
+    bit [7:0] turn_first[$];
+    bit [7:0] recentre_first[$];
+    bit matched;
+    string seen_text;
+    string line;
+
+    v = 16'd900;
+    meet_open(0);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_before);
+    meet_place(v, 3, cycle + 40);
+    wait_cycles(20);
+    wait_for_cycle(cycle + 1);
+    stream_circuit = MEET_CIRCUIT;
+    t0 = cycle + 2;
+    turn_begin = t0 + 120;
+
+    // v + 999 ends outside the ring, v + 1000 re-centres
+    meet_place(v + 16'd999, 2, turn_begin);
+    meet_place(v + 16'd1001, 1, turn_begin + 20);
+    wait_for_cycle(turn_begin + 39);
+    stream_circuit = -1;
+    wait_for_cycle(turn_begin + 200);
+    read_counts_unmodelled(MEET_CIRCUIT, counts_after);
+    foreach (seen[k]) seen[k] = counts_after[k] - counts_before[k];
+
+    // Outcomes of the requests from t0 to turn_begin + 40
+    for (int j = 0; j < 3; j++) begin
+      meet_append(turn_first, int'(v) + j, 0, 40);
+      meet_append(recentre_first, int'(v) + j, 0, 40);
+    end
+    meet_append(turn_first, -1, 0, 1);
+    meet_append(turn_first, int'(v) + 1000, 0, 40);
+    meet_append(recentre_first, int'(v) + 1000, 0, 40);
+    meet_append(recentre_first, int'(v) + 1001, 0, 1);
+    foreach (turn_counts[k]) begin
+      turn_counts[k] = 0;
+      recentre_counts[k] = 0;
+    end
+    turn_counts[RX_ACCEPTED] = 5;
+    turn_counts[RX_DROPPED] = 1;
+    turn_counts[RX_LOST] = 1;
+    recentre_counts[RX_ACCEPTED] = 5;
+    recentre_counts[RX_DROPPED] = 1;
+    matched = meet_placed() &&
+              ((meet_mismatches(t0, turn_first) == 0 && same_counts(seen, turn_counts)) ||
+               (meet_mismatches(t0, recentre_first) == 0 && same_counts(seen, recentre_counts)));
+
+    seen_text = $sformatf("turns %s %s %s, then", meet_label(t0), meet_label(t0 + 40), meet_label(t0 + 80));
+    for (int i = 0; i < 3; i++) begin
+      longint due;
+      due = turn_begin + ANSWER_LATENCY + i;
+      seen_text = {seen_text, $sformatf(" 0x%02h", exact_answers.exists(due) ? exact_answers[due] : 8'h00)};
+    end
+    seen_text = {seen_text, $sformatf(" (byte 0 of %0d is 0x%02h), ", v + 16'd1000,
+                                      meet_payload[int'(v) + 1000][7:0]), clear_counts_text(seen)};
+    line = $sformatf("MEET RECENTRE (last beat of %0d with the fourth turn begin): seen %s; expected idle then %0d, %s or %0d at once, %s; %s",
+                     v + 16'd1000, seen_text, v + 16'd1000, clear_counts_text(turn_counts), v + 16'd1000,
+                     clear_counts_text(recentre_counts), matched ? "PASS" : "MISS");
+    $display("%s", line);
+    if (!matched) fail({"lost turn that meets a re-centre: seen ", seen_text});
+    meet_close();
+  endtask
+
   // RESETS
   // Random circuits, settings and traffic, so that a reset starts from an arbitrary state
   bit traffic_running;
@@ -1824,6 +2289,50 @@
     apb_transfer(write, address, wdata, rdata, refused, last_setup, last_done, aborted);
   endtask
 
+  // PORT CLOSED IN RESET
+  // The far end holds psn_in_valid high while rst_n falls between two clk_core edges. Edges 1 and 2 after the fall
+  // take it through the synchronizer and edge 3 through the reset stages, so from the cycle ending with edge 4 the
+  // reassembler is held in reset and must take no beat.
+  task reset_port_case(real fraction);
+    beat_t beats[$];
+    bit ready_seen[12];
+    bit valid_seen[12];
+    longint fall;
+    string pattern;
+    bit closed;
+
+    for (int n = 0; n < 4; n++) begin
+      make_packet(beats, 0, ~bench_ssrc_base, 16'(n), 0, 40, -1);
+      foreach (beats[i]) in_queue.push_back(beats[i]);
+    end
+    wait_cycles(8);
+    @(posedge vif.clk_core);
+    #(fraction * core_period_ns);
+    fall = cycle;
+    fork
+      core_reset_pulse(core_reset_ns, 1);
+      for (int k = 1; k <= 12; k++) begin
+        wait_for_cycle(fall + k - 1);
+        ready_seen[k - 1] = vif.psn_in_ready === 1'b1;
+        valid_seen[k - 1] = vif.psn_in_valid;
+      end
+    join
+    in_queue.delete();
+
+    closed = 1;
+    pattern = "";
+    for (int k = 1; k <= 12; k++) begin
+      pattern = {pattern, ready_seen[k - 1] ? " 1" : " 0"};
+      if (k >= 4 && (ready_seen[k - 1] || !valid_seen[k - 1])) closed = 0;
+    end
+    $display("RESET PORT (rst_n fell %0.2f ns after an edge): psn_in_ready in the cycles ending with edges 1 to 12 after the fall:%s; expected 0 from edge 4 with psn_in_valid high; %s",
+             fraction * core_period_ns, pattern, closed ? "PASS" : "MISS");
+    if (!closed) fail($sformatf("psn_in_ready after rst_n fell %0.2f ns after an edge:%s", fraction * core_period_ns,
+                                pattern));
+    stop_generators();
+    wait_ready();
+  endtask
+
   task test_reset_core();
     int circuits[$] = '{0, 6, 11, 19, CIRCUITS - 2, CIRCUITS - 1};
     bit [31:0] rdata;
@@ -1873,6 +2382,11 @@
       read_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after rst_n at pclk edge %0d", edge_number));
     end
     traffic_after_reset(CIRCUITS - 3, "traffic after rst_n during APB accesses");
+
+    // Port closed from the first cycle of reset, with rst_n falling early, midway and late in the cycle
+    reset_port_case(0.1);
+    reset_port_case(0.5);
+    reset_port_case(0.9);
   endtask
 
   task test_reset_apb();
@@ -2068,7 +2582,6 @@
 
   int         clear_circuit;
   int         clear_lead;
-  real        clear_core_edge_ns;
   bit [15:0]  clear_next;
   bit [31:0]  clear_stamp_base;
   acr_state_t clear_acr;
@@ -2098,17 +2611,7 @@
   endtask
 
   task clear_read_counts(output int counts[6]);
-    for (int k = 0; k < 6; k++) begin
-      bit [31:0] rdata;
-      bit refused;
-      bit aborted;
-      longint setup;
-      longint done;
-      apb_transfer(0, circuit_register(clear_circuit, OFFSET_COUNTERS + 6'(4 * k)), 0, rdata, refused, setup, done,
-                   aborted);
-      check(!refused && !aborted, $sformatf("read of counter 0x%02h ended with pslverr", 'h20 + 4 * k));
-      counts[k] = int'(rdata);
-    end
+    read_counts_unmodelled(clear_circuit, counts);
   endtask
 
   task clear_wait_beats(int count);
@@ -2132,7 +2635,7 @@
     @(posedge vif.pclk);
     start_ns = $realtime;
     start_cycle = cycle;
-    phase_ns = start_ns - clear_core_edge_ns;
+    phase_ns = start_ns - core_edge_ns;
     edge_ns = start_ns;
     edge_cycle = -1;
     for (int j = 0; j < 2000 && edge_cycle < 0; j++) begin
@@ -2437,12 +2940,6 @@
     unmodelled_circuit = clear_circuit;
     exact_circuit = clear_circuit;
     clear_missed = "";
-    fork
-      forever begin
-        @(posedge vif.clk_core);
-        clear_core_edge_ns = $realtime;
-      end
-    join_none
 
     set_ssrc_base(32'h6C1E_A500);
     set_acr(10, 6, 0, 32'h4000_0000);
