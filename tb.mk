@@ -58,3 +58,37 @@ bench: $(BENCH_BINARY)
 
 bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) $(RUN) +period_ns=$(BENCH_PERIOD_NS)
+
+# DELIVERED RTL
+# The cases of the four defects mended after release 1.0 with ECO 1 (commit e6ec720) must fail on that RTL: the
+# runs playout, acr and reset_core fail there with the cases' own messages, and every other run passes.
+BEFORE_COMMIT := e6ec720
+BEFORE_DIR := $(BENCH_DIR)/before
+BEFORE_FAILS := "+test=playout" "+test=acr +seed=3" "+test=reset_core +seed=7"
+
+.PHONY: bench-before
+
+bench-before:
+	rm -rf $(BEFORE_DIR)
+	mkdir -p $(BEFORE_DIR)
+	git archive $(BEFORE_COMMIT) rtl | tar -x -C $(BEFORE_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY=#0 \
+	  --top-module $(BENCH_TOP) -I$(BEFORE_DIR)/rtl -Itb -Mdir $(BEFORE_DIR)/obj \
+	  $(patsubst rtl/%,$(BEFORE_DIR)/rtl/%,$(RTL_FILES)) $(BENCH_MODEL_FILES) $(BENCH_CELLS)/primitives.v \
+	  $(BENCH_CELLS)/sky130_fd_sc_hd.v $(BENCH_FILES) >$(BEFORE_DIR)/build.log 2>&1 || { tail -40 $(BEFORE_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  $(BEFORE_DIR)/obj/V$(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD_NS) >$(BEFORE_DIR)/$$name.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BEFORE_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && \
+	     ! grep -q "BENCH FAIL" $(BEFORE_DIR)/$$name.log; then verdict=pass; else verdict=fail; fi; \
+	  expected=pass; \
+	  for fails in $(BEFORE_FAILS); do [ "$$run" = "$$fails" ] && expected=fail; done; \
+	  echo "$$verdict (expected $$expected) $$name"; grep -m 3 "^ERROR" $(BEFORE_DIR)/$$name.log; \
+	  [ $$verdict = $$expected ] || failed=1; \
+	done; \
+	grep -q "packet that meets its turn begin" $(BEFORE_DIR)/test=playout.log || failed=1; \
+	grep -q "lost turn that meets a re-centre" $(BEFORE_DIR)/test=playout.log || failed=1; \
+	grep -q "fits no WINDOW" $(BEFORE_DIR)/test=acr,seed=3.log || failed=1; \
+	grep -q "psn_in_ready after rst_n fell" $(BEFORE_DIR)/test=reset_core,seed=7.log || failed=1; \
+	[ $$failed -eq 0 ] && echo "bench-before: the four cases fail on $(BEFORE_COMMIT), the other runs pass"

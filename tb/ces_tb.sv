@@ -514,7 +514,8 @@ class ces_bench;
     vif.penable = 0;
     apb_accesses++;
     if (!aborted && was_ready && model.ready) begin
-      check(edges + 1 <= 16, $sformatf("APB access to 0x%03h took %0d pclk cycles", address, edges + 1));
+      check((edges + 1) * PCLK_PERIOD_NS <= 8.0 * PCLK_PERIOD_NS + 16.0 * core_period_ns,
+            $sformatf("APB access to 0x%03h took %0d pclk cycles", address, edges + 1));
     end
   endtask
 
