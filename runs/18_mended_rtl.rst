@@ -1,0 +1,74 @@
+Four RTL defects, scan_en timing and SRAM pin slew: route-9
+============================================================
+
+The RTL as delivered was release 1.0's with ECO 1 (``eco/ces_acr.patch``), folded into ``rtl/`` at e6ec720. Four
+defects were found in it, and two checks were eased: sign-off held the SRAM address and mask pins to 1.5 ns of slew,
+and ``scan_en`` was timed in no mode. All six go into one new layout from the mended RTL (route-9), since every
+change touches the netlist, the constraints or the flow. The ECO stage of record 17 no longer runs in ``make`` or CI;
+it runs at f31ddb8.
+
+The defects and their cases
+---------------------------
+
+Each case was added to an existing bench run, since the sign-off list holds its 12 runs. ``make bench-before``
+builds the bench against e6ec720's ``rtl/`` and requires the three runs below to fail with the cases' messages and
+the other ten to pass; on the mended RTL all thirteen pass (``make bench``).
+
+.. code-block:: text
+
+   ERROR (playout, cycle 28068): played turn and window end of a packet that meets its turn begin: seen turns 500
+     501 502 503 idle 504, RX_ACCEPTED +6 RX_DROPPED +0
+   ERROR (playout, cycle 28726): lost turn that meets a re-centre: seen turns 900 901 902, then 0xa5 0x80 0xb8 (byte
+     0 of 1900 is 0x80), RX_ACCEPTED +5 RX_DROPPED +1
+   ERROR (acr, cycle 17022): packet 4010 (WINDOW 0 well ahead): word 0x100000d9 fits no WINDOW
+   ERROR (reset_core, cycle 11917): psn_in_ready after rst_n fell 1.29 ns after an edge: 1 1 1 1 0 0 0 0 0 0 0 0
+
+- Playout fill. The turn update counted a finish presented in the request's cycle 0 but not one presented in the
+  update cycle, although the playing slot's test counted that one. A turn that played its packet could then record a
+  fill of 0, and depth adaptation paused the next turn. The fill now counts a slot of the circuit that finishes in
+  the update cycle, which also reaches the skip decision and the start of a waiting circuit.
+- Lost turn against a re-centre. A re-centre of the circuit in the update cycle dropped the turn update, and the loss
+  with it, while the answer was already formed from the old state. The loss now counts: the turn comes first, then
+  the re-centre (specification, Egress pipeline).
+- ACR WINDOW. The window test read WINDOW at stage 3 and the reference correction read it again at stage 6, so a
+  write in between made one update use two values. WINDOW is now taken at stage 3 with KP and KI.
+- ``psn_in_ready``. It was ``core_ready``, which a register of the register bank drives, and which falls one edge
+  after the reassembler's own reset stage. It is now also gated by that reset, so it is low from the third
+  ``clk_core`` edge after ``rst_n`` falls. No other port signals acceptance from ``core_ready``. The segmenter also
+  takes timeslot bytes only with ``core_ready``, but the bus has no acceptance signal, and the segmenter's reset
+  clears its input register at the same edge.
+
+On the mended RTL with the new cases, ``signoff run --only lock,design,bench,mutants,coverage`` passed: lines 99.1%
+and branches 97.9%, mutants 28 of 30 and 18 of 20 caught. The four survivors are those that the SBY proofs answer
+(``make formal``, all proofs passing and every weakened input failing). The four-state reset check passed too.
+
+Constraints and flow
+--------------------
+
+SRAM inputs. The run-time view dropped the kit's 0.04 ns limit on addr0, wmask0 and addr1, and OpenSTA applies no
+library default to a pin, so those pins and every other SRAM input fell to the SDC's 1.5 ns (route-8: 1.463 ns at
+ss on ``u_pack_hi`` ``addr0[2]``). A four-line OpenSTA case with 1.0 ns at the pins reported no violation with that
+view and 19 with the new one. ``scripts/sram_views.tcl`` now writes max_transition 0.5 ns, the view's
+default_max_transition, on each of the nine inputs, and ``signoff/ces_top.toml`` names the same view under
+``[[macro]]``, so repair and sign-off hold the same limit. The ``[[timing.macro_pin]]`` entry is gone.
+
+scan_en. The func SDC held it at 0 and the shift SDC at 1, so its budget timed nothing. The func SDC now leaves it
+free, and the flow holds it at 0 only until the scan enable tree is built after the clock tree
+(``CES_HOLD_SCAN_EN``). The first run (cts-8) stopped in post-tree repair at -14.49 ns: the budget was against
+``clk_core`` alone, and the pclk chain's SE pins made a path across the two clocks with no common period. The SDC now
+gives ``scan_en`` the budget of each chain's clock and declares the two cross pairs false. On cts-8's tree, with
+``scan_en`` free and placement parasitics, the tree was the cause of the rest:
+
+.. code-block:: text
+
+   tree                                                        worst slack at ss   failing SE/SCE pins
+   binary, buf_8 at cluster centres, buf_8 repeaters 800 um    -2.166 (gate SCE)   5,571 (with the pclk pairs)
+   groups of 4 on clkbuf_16 at centres, repeaters 1,000 um     -1.610              3,022
+   same, at the member nearest the root, root clkbuf_16, 800   -0.019              10
+   same, repeaters 600 um                                      -0.228              34
+
+The committed tree is the third line. The rest is left to the post-tree repair.
+
+Outline. ``core_size.tcl`` derived a core of 3,398.94 x 2,124.32 um from the mended netlist, four sites wider than
+the frozen one. The core is now held at its RTL-freeze size (``FROZEN_CORE_SIZE``), so pins, straps and sign-off's
+power sources stay where they are.
