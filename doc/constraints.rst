@@ -56,10 +56,12 @@ freq_*                          clk_core     7.0 ns out     12.86 - 7.0 - 0.4 = 
 APB inputs and outputs          pclk         10 ns          20 - 10 - 0.6 = 9.4 ns
 scan_in/out[6:0], scan_en,      clk_core     50% (6.43 ns)  6.03 ns
 rst_n
-scan_in/out[7], presetn         pclk         50% (10 ns)    9.4 ns
+scan_in/out[7], scan_en,        pclk         50% (10 ns)    9.4 ns
+presetn
 ==============================  ===========  =============  ==============================
 
-Every minimum delay is 0, so hold is checked against an outside path of zero. The freq_* outputs have the least
+``scan_en`` reaches the chains of both clocks, so it has the budget of each, against the SE and SCE pins of that
+clock's chains. Every minimum delay is 0, so hold is checked against an outside path of zero. The freq_* outputs have the least
 room, so their last register should stand in the south band next to the pins.
 
 In shift every port gets 40% of the 50 ns period (20 ns) each way, against the clock of its interface, and the
@@ -78,17 +80,18 @@ view are estimates.
 Exceptions
 ----------
 
-Every exception also stands in the SDC with its reason. There are no clock groups and no false path that removes a
-setup check.
+Every exception also stands in the SDC with its reason. There are no clock groups. The only false paths that remove
+a setup check are the two cross-clock pairs through ``scan_en`` below.
 
 ==========================================  ===========================================================================
 Exception                                   Reason
 ==========================================  ===========================================================================
 ``set_case_analysis 1 scan_en`` (shift)     Defines the shift mode, in which every scan flop loads SCD and every clock
                                             gate is open.
-``set_case_analysis 0 scan_en`` (func)      Defines the functional mode, in which every scan flop loads D. No
-                                            functional path starts at the enable. Timing it at half the period across
-                                            its 12,800 loads, the width of the die, failed by 9 ns at placement.
+false path from ``clk_core`` through        The enable changes only between shift and capture, at the time that the
+``scan_en`` to ``pclk``, and from ``pclk``  tester sets for each clock, so the budget of one clock does not bind the
+through ``scan_en`` to ``clk_core`` (func)  other clock's chain. The two clocks have no common period, so without it
+                                            the check across them has no meaning (-14.49 ns at the tree, record 18).
 ``set_case_analysis 1`` on ``rst_n`` and    The tester holds both resets released while it shifts. Their shift budget
 ``presetn`` (shift)                         of 20 ns would otherwise exceed the 12.86 ns bound that they keep as
                                             asynchronous inputs.

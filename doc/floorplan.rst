@@ -153,13 +153,17 @@ pins, and on route-2 the port still drove 308 loads across the die (22.6 ns of s
 buffering passes by because ``scan_en`` is held by case analysis.
 
 That tree is built again after the clock tree by ``flow/scripts/scan_enable_tree.tcl``, since on route-4 its trunks
-reached 2.72 ns of slew at ss and its leaves 2.3 ns, and the flow's repair passes the nets by while ``scan_en`` is
-held constant. Every test-enable pin (10,445 flops and 2,880 clock gates) is collected below the root buffer and the
-old buffers are removed. A ``buf_4`` drives each cluster of at most 16 pins within 150 um (half perimeter), a
-``buf_8`` each cluster of at most 8 of those within 600 um, and then one ``buf_8`` each pair, up to a single one
-under the root; a load more than 800 um from its driver is reached through ``buf_8`` repeaters. On cts-6d that gave
-1,198 leaves and eleven levels with no slew or capacitance miss at ss on placement parasitics. ``post_cts.tcl`` then
-repairs slew and load with ``scan_en`` free, and the post-route ECO stage does the same.
+reached 2.72 ns of slew at ss and its leaves 2.3 ns. Every test-enable pin is collected below the root buffer and
+the old buffers are removed. The tree has two parts, one for the clock gates and one for the flops. In each part a
+``buf_4`` drives each cluster of at most 16 pins within 150 um (half perimeter), a ``buf_8`` each cluster of at most 8
+of those within 600 um, and then a ``clkbuf_16`` each group of up to four, placed at its member nearest the root,
+until the root, itself a ``clkbuf_16``, drives the last four; a load more than 800 um from its driver is reached
+through ``clkbuf_16`` repeaters. ``scan_en`` is timed in func against its budget, so the path from the pin to each SE
+and SCE pin must stay short: a binary tree with its buffers at the clusters' centres missed by 2.17 ns at ss on
+placement parasitics, this one by 0.02 ns (record 18). Until the tree is built the flow holds ``scan_en`` at 0
+(``CES_HOLD_SCAN_EN``); ``post_cts.tcl`` then lets it free and repairs setup, hold, slew and load on it, and the
+post-route ECO stage does the same. On route-9 the tree reached 13,242 pins, 2,794 of them clock gates, through 2,017
+buffers.
 
 Clock tree
 ----------

@@ -94,15 +94,17 @@ Ports                                          Clock     Input (max)  Output (ma
 ``freq_*``                                     clk_core               7.0 ns
 APB                                            pclk      10 ns        10 ns
 ``scan_in/out[6:0]``, ``scan_en``, ``rst_n``   clk_core  6.43 ns      6.43 ns
-``scan_in/out[7]``, ``presetn``                pclk      10 ns        10 ns
+``scan_in/out[7]``, ``scan_en``, ``presetn``   pclk      10 ns        10 ns
 =============================================  ========  ===========  ============
 
-The scan and reset ports get half the period of their clock. Every minimum delay is 0, so hold is checked against an
-outside path of zero. ``rst_n`` and ``presetn`` are asynchronous, and each also keeps a bound of 12.86 ns to the first
-stage of its synchronizer with no hold check.
+The scan and reset ports get half the period of their clock. ``scan_en`` reaches the chains of both clocks, so it
+has both budgets, each to the flops and clock gates of its own clock's chains; a path from one clock's budget to the
+other clock's chains is false, since the tester sets the enable for each clock on its own. Every minimum delay is 0,
+so hold is checked against an outside path of zero. ``rst_n`` and ``presetn`` are asynchronous, and each also keeps a
+bound of 12.86 ns to the first stage of its synchronizer with no hold check.
 
 In shift every port gets 40% of the 50 ns period (20 ns) each way against the clock of its interface, ``scan_en`` is
-held at 1, and both resets are held released. In func ``scan_en`` is held at 0.
+held at 1, and both resets are held released.
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_4``, 10 fF on each south output and 20 fF on
 each west output. A weaker driver or a larger load at the chip level takes from the budget.

@@ -54,21 +54,23 @@ Found by tests, proofs or reasoning and left as they are:
   extraction and by sign-off, not by a separate tree report of our own.
 - ``scripts/restamp.py`` counts ``flow/config.mk`` as an input of synthesis, although it holds the settings of every
   stage, so a change of any setting there redoes the flow from synthesis.
-- The ECO's bench case (``+test=clear_packet``) cannot place the clear within edges 0 to 8 of the dropped packet's
-  own update, because the circuit must be enabled at the packet's header and a disable and an enable take more than
-  20 cycles. Those clear positions are covered only for a packet that arrives while the circuit is disabled. Without
-  the ``CLEAR_PROBE`` define (as sign-off builds the bench) the case places the clear with a fixed lead of 11 cycles
-  measured on the RTL.
-- The ECO stage repairs antennas after detailed routing, one detailed pass for each repair, and each pass moves
-  neighbouring nets (eco1-a: 572 nets rerouted against the 530 derived from the plan; eco1-o, with the wires kept on
-  nets that only gain pins: 354). Repair on the global route stopped the router twice (``DRT-1231``), and holding
-  the other nets as special wiring stopped it three times (record 17).
-- The detailed router moves wires beside 1.0's paths, which signed off with +0.0017 ns at ss. Blocking the free
-  adjacent track beside their nets still left eco1-o at -0.0122 ns: coupling from tracks further out, from other
-  layers and on the clock nets is not held (record 17).
-- The ``except`` list of ``signoff/ces_top_eco1.toml`` names the 14 dead gates that the ECO run removed, copied from
-  its log. Another plan, from another patch or another synthesis, needs the list again.
-- Mutant 110 of the ECO's sign-off run (the counter engine's ``lost_ready``) is killed by the bench case
-  ``lost_turns``, which only ``make eco-test`` runs, because the sign-off bench list already holds its 12 runs.
-- ``make`` deletes a target whose recipe is stopped, so stopping the ECO stage by hand loses its first round's
-  database, and the next ``make eco-final`` runs the stage again.
+- The bench case of the disabled packet (``+test=clear_packet``) cannot place the clear within edges 0 to 8 of the
+  dropped packet's own update, because the circuit must be enabled at the packet's header and a disable and an
+  enable take more than 20 cycles. Those clear positions are covered only for a packet that arrives while the circuit
+  is disabled. Without the ``CLEAR_PROBE`` define (as sign-off builds the bench) the case places the clear with a
+  fixed lead of 11 cycles measured on the RTL.
+- The ACR WINDOW case (``+test=acr``) meets an update only with writes that raise WINDOW from 0 to 1; the writes that
+  lower it come well ahead of the header. Its offsets (the window test in the fifth cycle after the header, the
+  reference advance in the eighth) were measured on the RTL, not derived from the specification.
+- The reference model takes a re-centre before a turn that meets it, one of the two legal orders. The two meeting
+  cases of ``+test=playout`` therefore run on a circuit that the model does not judge, and check the answers against
+  their own two expected orders.
+- The bench's reset monitor checks ``psn_out_valid`` and ``freq_valid`` low only from the sixth ``clk_core`` cycle
+  after the one in which ``rst_n`` falls, later than the fourth edge that the interface note gives. ``psn_in_ready``
+  is checked from its third edge, by the case of ``+test=reset_core``.
+- The ECO stage of record 17 (``eco.mk``, ``eco/``, run at f31ddb8) repairs antennas after detailed routing, one
+  detailed pass for each repair, and each pass moves neighbouring nets (eco1-a: 572 nets rerouted against the 530
+  derived from the plan; eco1-o: 354). Blocking the free adjacent track beside the old layout's paths still left
+  eco1-o at -0.0122 ns at ss: coupling from tracks further out, from other layers and on the clock nets is not held.
+- ``make`` deletes a target whose recipe is stopped, so stopping a flow stage by hand loses its database, and the next
+  run does the stage again.

@@ -78,6 +78,7 @@ utilization of the core, or the cell count without taps.
    eco1-m          eco 1     GDS, frozen+slack   -0.011    --         4           0.055 0         0    313 nets under 0.06 ns, worst path per endpoint; 380 rerouted (record 17)
    eco1-n          eco 1     ECO routing         five paths per endpoint, 324 nets; stopped (record 17)
    eco1-o          eco 1     GDS, frozen+slack   -0.012    --         3           0.055 0         0    100 paths per endpoint, 413 nets; 354 rerouted, frozen goals met (record 17)
+   cts-8           43f23ea   clock tree repair   -14.49    --         --          --    --        --   scan_en free, budget against clk_core alone; stopped on the pclk chain's pair (record 18)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -99,4 +100,5 @@ Records:
 - ``15_clean_sign_off.rst``: route-6 and route-7, ``make signoff`` from a clean clone with the post-route ECO stage.
 - ``16_eco_buffers.rst``: the last misses' causes, the ECO buffers and port-register leaves, route-7e4 and route-8.
 - ``17_eco_1.rst``: ECO 1 on release 1.0, its failing bench case, the trials of the ECO stage, and eco1-a.
+- ``18_mended_rtl.rst``: four RTL defects and their cases, SRAM pin slew, ``scan_en`` timing and its tree, route-9.
 - ``releases.rst``: the runs behind each release, and the known weaknesses.
