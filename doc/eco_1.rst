@@ -4,7 +4,10 @@ ECO 1: no frequency word from a cleared packet
 Release 1.0 sends the ACR frequency word of a packet whose circuit is cleared by an enable in the cycle after the
 packet's last beat, although it counts that packet in RX_DROPPED. The specification drops such a packet with no
 effect on the ACR (Egress pipeline), so the NCO bank of the neighbor takes a word from a packet that the block itself
-counts as dropped. ECO 1 corrects this on release 1.0's signed-off layout, to be released as 1.1 once it signs off.
+counts as dropped. ECO 1 corrected this on release 1.0's signed-off layout. Its change is now part of ``rtl/``, and
+the present layout (route-9) is built from ``rtl/`` by the whole flow, so the ECO stage below is no longer part of
+``make`` or CI. Its scripts and patches stay in ``eco/``, ``eco.mk`` and ``flow/scripts/eco_*.tcl``, and they run at
+commit f31ddb8, where the Makefile includes ``eco.mk`` and ``rtl/`` is release 1.0's.
 
 Change
 ------
@@ -39,7 +42,7 @@ accesses.
 Method
 ------
 
-The frozen ``rtl/``, ``tb/``, ``sdc/`` and ``flow/`` still build release 1.0 (flow variant ``base``). The ECO is the
+At f31ddb8, ``rtl/``, ``tb/``, ``sdc/`` and ``flow/`` build release 1.0 (flow variant ``base``), and the ECO is the
 flow variant ``eco1``, made by ``eco.mk`` from that variant's final database:
 
 1. ``eco-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco1`` and applies the patches.
