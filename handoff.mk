@@ -54,14 +54,15 @@ $(HANDOFF)/ces_top_%.spef: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/spef.tcl $(HAN
 	    RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_RULES_$*).calibre \
 	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/spef.tcl || { rm -f $@; exit 1; }
 
-# The stem is MODE_CORNER. Each SDC is written at its own corner, with that corner's parasitics.
+# The stem is MODE_CORNER. Each SDC is written at its own corner, with that corner's parasitics, and with scan_en held
+# at 0 in func as at sign-off.
 stem_mode = $(firstword $(subst _, ,$1))
 stem_corner = $(patsubst $(call stem_mode,$1)_%,%,$1)
 
 $(HANDOFF)/ces_top_%.sdc: $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)/sdc.tcl $(wildcard sdc/*.sdc)
-	$(HANDOFF_RUN) $(HANDOFF_LOGS)/sdc_$*.log env DATABASE=$(HANDOFF_DATABASE) MODE=$(call stem_mode,$*) \
-	    CORNER=$(call stem_corner,$*) SPEF=$(HANDOFF)/ces_top_$(call stem_corner,$*).spef OUTPUT=$@ \
-	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl || { rm -f $@; exit 1; }
+	$(HANDOFF_RUN) $(HANDOFF_LOGS)/sdc_$*.log env CES_HOLD_SCAN_EN=1 DATABASE=$(HANDOFF_DATABASE) \
+	    MODE=$(call stem_mode,$*) CORNER=$(call stem_corner,$*) SPEF=$(HANDOFF)/ces_top_$(call stem_corner,$*).spef \
+	    OUTPUT=$@ $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc.tcl || { rm -f $@; exit 1; }
 
 $(HANDOFF)/ces_top_%.lib: $(HANDOFF)/ces_top_func_%.sdc $(HANDOFF)/ces_top_%.spef $(HANDOFF_SCRIPTS)/model.tcl
 	@mkdir -p $(HANDOFF_WORK)

@@ -1,6 +1,6 @@
-# openroad -no_init -exit scripts/scan_enable_slack.tcl, with DATABASE, SPEF and CORNER (ss_100C_1v60 or
-# ff_n40C_1v95) in the environment (SPEF=placement for an unrouted database): worst setup and hold slack from scan_en
-# to each clock's SE and SCE pins in func
+# openroad -no_init -exit scripts/scan_enable_slack.tcl, with DATABASE, SPEF, CORNER (ss_100C_1v60 or ff_n40C_1v95)
+# and MODE (shift, or func with scan_en free as the flow times it) in the environment (SPEF=placement for an unrouted
+# database): worst setup and hold slack from scan_en to each clock's SE and SCE pins
 set corner $::env(CORNER)
 set stdcells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -10,7 +10,8 @@ foreach view [glob build/flow/sram/*_TT_1p8V_25C.lib] {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc sdc/func.sdc
+set mode $::env(MODE)
+read_sdc sdc/$mode.sdc
 if {$::env(SPEF) eq "placement"} {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -placement
@@ -19,7 +20,7 @@ if {$::env(SPEF) eq "placement"} {
 }
 
 # SLACK BY CLOCK
-puts "scan_en in func, $corner, ns"
+puts "scan_en in $mode, $corner, ns"
 puts [format "%-9s %-6s %9s %9s %s" clock check endpoints failing worst]
 foreach clock {clk_core pclk} {
   foreach {check delay} {setup max hold min} {

@@ -3,8 +3,8 @@ set constraint_dir [expr {[info exists ::env(CES_SDC_DIR)] ? $::env(CES_SDC_DIR)
 
 source $constraint_dir/clocks.sdc
 
-# scan_en is held at 1 in shift, so every scan flop loads SCD and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in shift, so that its change between shift and capture at the tester's rate is timed to every
+# SE and SCE pin against its budget in scan_ports.sdc. Both inputs of every scan mux are then timed at 20 MHz.
 
 # The tester holds both resets released while it shifts. Their 40% budget of 20 ns would otherwise exceed the
 # 12.86 ns bound that they keep as asynchronous inputs in func.

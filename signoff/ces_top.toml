@@ -13,9 +13,12 @@ odb = "build/flow/results/sky130hd/ces_top/$variant/$stage.odb"
 gds = "build/flow/results/sky130hd/ces_top/$variant/6_final.gds"
 
 # MODES
+# In func the tester holds scan_en at 0, so sign-off holds it too: its paths end at every scan flop, and would make
+# all of them port registers under the 0.5 ns port-skew limit. Its change between shift and capture is timed in shift.
 [[mode]]
 name = "func"
 sdc = ["sdc/func.sdc"]
+vars = { CES_HOLD_SCAN_EN = "1" }
 
 [[mode]]
 name = "shift"

@@ -14,8 +14,9 @@ set port_skew_prefix eco${::eco_round}_port_skew
 
 set port_clocks [dict create]
 set data_inputs {}
+# scan_en is free in the flow but held at 0 in sign-off's func mode, and its paths reach every scan flop.
 foreach port [get_ports * -filter "direction == input"] {
-  if {[get_full_name $port] ni {clk_core pclk}} { lappend data_inputs $port }
+  if {[get_full_name $port] ni {clk_core pclk scan_en}} { lappend data_inputs $port }
 }
 foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max 1e30] {
