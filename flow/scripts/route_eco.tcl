@@ -92,7 +92,13 @@ if {$::env(ECO_PORT_SKEW)} {
 log_cmd repair_design -verbose
 source [file join [file dirname [info script]] eco_slow_drivers.tcl]
 # Buffer removal stopped in the router on this database (GRT-0703, no segment at the pin), so it is skipped.
-log_cmd repair_timing -setup -skip_buffer_removal -verbose
+# Rebuffering can meet a net whose global route no longer reaches all its pins after an earlier round (RSZ-0074, in
+# round 3 of the first route-9 run), and the resizer then stops. The repair is then repeated without rebuffering.
+if {[catch {log_cmd repair_timing -setup -skip_buffer_removal -verbose} message]} {
+  if {![string match *RSZ-0074* $message]} { error $message }
+  puts "route_eco: repair_timing stopped ($message); repeated without rebuffering"
+  log_cmd repair_timing -setup -skip_buffer_removal -skip_buffering -verbose
+}
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] approved_swap.tcl]
 report_corners repaired
