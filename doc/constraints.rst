@@ -10,7 +10,7 @@ and two mode files read them in order:
 File                Contents
 ==================  ==================================================================================
 func.sdc            functional mode, used by the flow and at sign-off
-shift.sdc           scan shift, ``scan_en`` held at 1 by case analysis, both clocks at 50 ns
+shift.sdc           scan shift and the scan enable's change, both clocks at 50 ns
 clocks.sdc          periods, uncertainty, propagated clocks once the tree is built
 environment.sdc     drivers, loads, the transition limit and the derates
 core_ports.sdc      packet streams, timeslot buses and frequency words against ``clk_core``
@@ -54,18 +54,18 @@ fsync
 ts_out_data                     clk_core     6.4 ns out     6.06 ns
 freq_*                          clk_core     7.0 ns out     12.86 - 7.0 - 0.4 = 5.46 ns
 APB inputs and outputs          pclk         10 ns          20 - 10 - 0.6 = 9.4 ns
-scan_in/out[6:0], scan_en,      clk_core     50% (6.43 ns)  6.03 ns
-rst_n
-scan_in/out[7], scan_en,        pclk         50% (10 ns)    9.4 ns
-presetn
+scan_in/out[6:0], rst_n         clk_core     50% (6.43 ns)  6.03 ns
+scan_in/out[7], presetn         pclk         50% (10 ns)    9.4 ns
 ==============================  ===========  =============  ==============================
 
-``scan_en`` reaches the chains of both clocks, so it has the budget of each, against the SE and SCE pins of that
-clock's chains. Every minimum delay is 0, so hold is checked against an outside path of zero. The freq_* outputs have the least
+Every minimum delay is 0, so hold is checked against an outside path of zero. The freq_* outputs have the least
 room, so their last register should stand in the south band next to the pins.
 
 In shift every port gets 40% of the 50 ns period (20 ns) each way, against the clock of its interface, and the
-resets are held released. Chains 0 to 6 are on ``clk_core`` and chain 7 on ``pclk``, so the flow must stitch the
+resets are held released. ``scan_en`` is free in shift, so its change between shift and capture is timed to every SE
+and SCE pin. It reaches the chains of both clocks, so it has the budget of each, against the pins of that clock's
+chains. In func it is held at 0 (sign-off and hand-off). The flow also times it in func, against half the
+``clk_core`` period, once the scan enable tree is built (``doc/floorplan.rst``, Scan). Chains 0 to 6 are on ``clk_core`` and chain 7 on ``pclk``, so the flow must stitch the
 ``pclk`` chain between ``scan_in[7]`` and ``scan_out[7]``.
 
 SRAM read timing
@@ -81,17 +81,20 @@ Exceptions
 ----------
 
 Every exception also stands in the SDC with its reason. There are no clock groups. The only false paths that remove
-a setup check are the two cross-clock pairs through ``scan_en`` below.
+a setup check are the two cross-clock pairs through ``scan_en`` below, which only the flow reads.
 
 ==========================================  ===========================================================================
 Exception                                   Reason
 ==========================================  ===========================================================================
-``set_case_analysis 1 scan_en`` (shift)     Defines the shift mode, in which every scan flop loads SCD and every clock
-                                            gate is open.
+``set_case_analysis 0 scan_en`` (func,      The tester holds the enable at 0 in functional operation. Left free, its
+with ``CES_HOLD_SCAN_EN`` set: sign-off,    paths would make every scan flop a port register under the 0.5 ns
+hand-off, and the flow before the tree)     port-skew limit (1.217 ns at ss, record 18). Before the tree is built, the
+                                            chains' temporary tree would only mislead repair.
 false path from ``clk_core`` through        The enable changes only between shift and capture, at the time that the
 ``scan_en`` to ``pclk``, and from ``pclk``  tester sets for each clock, so the budget of one clock does not bind the
-through ``scan_en`` to ``clk_core`` (func)  other clock's chain. The two clocks have no common period, so without it
-                                            the check across them has no meaning (-14.49 ns at the tree, record 18).
+through ``scan_en`` to ``clk_core`` (func,  other clock's chain. The two clocks have no common period in func, so the
+while ``scan_en`` is free: the flow after   check across them has no meaning there (-14.49 ns at the tree, record 18).
+the tree)                                   In shift both run at 50 ns, and those paths are timed as they stand.
 ``set_case_analysis 1`` on ``rst_n`` and    The tester holds both resets released while it shifts. Their shift budget
 ``presetn`` (shift)                         of 20 ns would otherwise exceed the 12.86 ns bound that they keep as
                                             asynchronous inputs.

@@ -158,8 +158,9 @@ the old buffers are removed. The tree has two parts, one for the clock gates and
 ``buf_4`` drives each cluster of at most 16 pins within 150 um (half perimeter), a ``buf_8`` each cluster of at most 8
 of those within 600 um, and then a ``clkbuf_16`` each group of up to four, placed at its member nearest the root,
 until the root, itself a ``clkbuf_16``, drives the last four; a load more than 800 um from its driver is reached
-through ``clkbuf_16`` repeaters. ``scan_en`` is timed in func against its budget, so the path from the pin to each SE
-and SCE pin must stay short: a binary tree with its buffers at the clusters' centres missed by 2.17 ns at ss on
+through ``clkbuf_16`` repeaters. Sign-off times ``scan_en`` in shift against 20 ns, but the flow times it in func
+against half the ``clk_core`` period once the tree is built, so the path from the pin to each SE and SCE pin must
+stay short: a binary tree with its buffers at the clusters' centres missed by 2.17 ns at ss on
 placement parasitics, this one by 0.02 ns (record 18). Until the tree is built the flow holds ``scan_en`` at 0
 (``CES_HOLD_SCAN_EN``); ``post_cts.tcl`` then lets it free and repairs setup, hold, slew and load on it, and the
 post-route ECO stage does the same. On route-9 the tree reached 13,242 pins, 2,794 of them clock gates, through 2,017

@@ -5,13 +5,10 @@ Integration of the CES block
 the fabric neighbor and the framers, and the clocks, resets, scan and APB enter at the west edge. Signals use met1
 to met4, and the supplies are the block's met5 straps.
 
-Every figure below names the run that produced it. Run route-8 is the routed layout of release 1.0 at 24 circuits on
-the present floorplan (``runs/16_eco_buffers.rst``). Run eco1 is release 1.1, route-8 with ECO 1 (``doc/eco_1.rst``),
-which changes four registers' logic in ``u_acr`` and keeps the ports, pins, outline, clock tree and the place of every
-other cell. Its layout is run eco1-a, from which ``make eco-handoff`` builds the views. Where eco1-a's figure differs
-from route-8's, both are given. The few figures of run route-2 come
-from the older 32-circuit netlist and floorplan and were not measured again. Port names and the pin order do not
-depend on the circuit count.
+Every figure below names the run that produced it. Run route-9 is the routed layout of the present RTL at 24
+circuits (``runs/18_mended_rtl.rst``). It has the outline, pins and power grid of release 1.0's route-8, whose pin
+and strap figures it repeats exactly. The few figures of run route-2 come from an older 32-circuit netlist and
+floorplan and were not measured again. Port names and the pin order do not depend on the circuit count.
 
 Pins
 ----
@@ -21,7 +18,7 @@ of its edge (``flow/scripts/pins.tcl``). Within a bus bit 0 comes first along th
 ``flow/pin_order.txt``, which travels with the hand-off, and the south order is the one the fabric neighbor takes.
 
 =====  =====  =====  ==============  ===================  ===============================================
-Edge   Layer  Pins   Pin shape (um)  Pitch (um, route-8)  First and last pin centre (um, route-8)
+Edge   Layer  Pins   Pin shape (um)  Pitch (um, route-9)  First and last pin centre (um, route-9)
 =====  =====  =====  ==============  ===================  ===============================================
 south  met2   221    0.28 x 1.0      15.18 to 15.64       x = 27.83 and 3,409.75, at y = 0.5
 west   met3   102    1.0 x 0.30      20.40 to 21.08       y = 32.30 and 2,135.54, at x = 0.5
@@ -93,18 +90,21 @@ Ports                                          Clock     Input (max)  Output (ma
 ``ts_out_data``                                clk_core               6.4 ns
 ``freq_*``                                     clk_core               7.0 ns
 APB                                            pclk      10 ns        10 ns
-``scan_in/out[6:0]``, ``scan_en``, ``rst_n``   clk_core  6.43 ns      6.43 ns
-``scan_in/out[7]``, ``scan_en``, ``presetn``   pclk      10 ns        10 ns
+``scan_in/out[6:0]``, ``rst_n``                clk_core  6.43 ns      6.43 ns
+``scan_in/out[7]``, ``presetn``                 pclk      10 ns        10 ns
 =============================================  ========  ===========  ============
 
-The scan and reset ports get half the period of their clock. ``scan_en`` reaches the chains of both clocks, so it
-has both budgets, each to the flops and clock gates of its own clock's chains; a path from one clock's budget to the
-other clock's chains is false, since the tester sets the enable for each clock on its own. Every minimum delay is 0,
-so hold is checked against an outside path of zero. ``rst_n`` and ``presetn`` are asynchronous, and each also keeps a
+The scan and reset ports get half the period of their clock. Every minimum delay is 0, so hold is checked against
+an outside path of zero. ``rst_n`` and ``presetn`` are asynchronous, and each also keeps a
 bound of 12.86 ns to the first stage of its synchronizer with no hold check.
 
-In shift every port gets 40% of the 50 ns period (20 ns) each way against the clock of its interface, ``scan_en`` is
-held at 1, and both resets are held released.
+In shift every port gets 40% of the 50 ns period (20 ns) each way against the clock of its interface, and both
+resets are held released. ``scan_en`` is held at 0 in func and is free in shift, where its change between shift and
+capture is timed to every scan flop and clock gate. It reaches the chains of both clocks, so it has the 20 ns budget
+of each, to the SE and SCE pins of that clock's chains. A path from one clock's budget to the other clock's chains is
+false, since the tester sets the enable for each clock on its own.
+
+@SCANEN@
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_4``, 10 fF on each south output and 20 fF on
 each west output. A weaker driver or a larger load at the chip level takes from the budget.
@@ -138,10 +138,10 @@ Supplies
 
 The block has one supply pair, VDD and VSS. Their pins are the block's horizontal met5 straps (1.60 um wide, 27.20 um
 pitch), which run from the west to the east die edge and alternate between the nets. There are 78 straps a net in
-route-8. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to VDD and VSS inside the block.
+route-9. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to VDD and VSS inside the block.
 
 The grid is designed to be fed at both ends of every met5 strap, at the west and east die edges
-(``flow/scripts/power_sources.tcl``), which gives 156 feed points a net in route-8. The chip grid must meet the straps
+(``flow/scripts/power_sources.tcl``), which gives 156 feed points a net in route-9. The chip grid must meet the straps
 there. The abstract obstructs met5 between the straps, so no chip wire may cross the block on met5.
 
 ==============  ===============  ==================  ==================================================
@@ -164,8 +164,8 @@ The block has full scan with eight chains, stitched by location after global pla
 =========================  ========  ===================================  =======
 Chain                      Clock     Flops                                Run
 =========================  ========  ===================================  =======
-``scan_in[0]`` to ``[6]``  clk_core  1,479 or 1,480 each (10,359 in all)  route-8
-``scan_in[7]``             pclk      86                                   route-8
+``scan_in[0]`` to ``[6]``  clk_core  1,480 or 1,481 each (10,362 in all)  route-9
+``scan_in[7]``             pclk      86                                   route-9
 =========================  ========  ===================================  =======
 
 The seven ``clk_core`` chains lie in horizontal stripes of equal flop count from south to north, and every chain
@@ -178,11 +178,10 @@ run is listed in ``scan_chains.txt`` in its results folder.
 Hand-off views
 --------------
 
-``make handoff FLOW_VARIANT=VARIANT`` writes the views into ``build/handoff`` from the flow's final database of that
-variant, and then loads each view in the tool that consumes it. ``make eco-handoff`` does the same for release 1.1
-into ``build/handoff_eco1``. A load fails on an error, on a warning or when its
-script does not reach its end, and the target fails with it. ``make handoff-fault`` feeds each load a broken view and
-must see it refused.
+``make handoff`` writes the views into ``build/handoff`` from the flow's final database (of the variant that
+``FLOW_VARIANT`` names, ``base`` by default), and then loads each view in the tool that consumes it. A load fails on
+an error, on a warning or when its script does not reach its end, and the target fails with it. ``make
+handoff-fault`` feeds each load a broken view and must see it refused.
 
 =============================  ====================================  ==================================================
 File                           Written                               Loaded

@@ -52,8 +52,8 @@ view and 19 with the new one. ``scripts/sram_views.tcl`` now writes max_transiti
 default_max_transition, on each of the nine inputs, and ``signoff/ces_top.toml`` names the same view under
 ``[[macro]]``, so repair and sign-off hold the same limit. The ``[[timing.macro_pin]]`` entry is gone.
 
-scan_en. The func SDC held it at 0 and the shift SDC at 1, so its budget timed nothing. The func SDC now leaves it
-free, and the flow holds it at 0 only until the scan enable tree is built after the clock tree
+scan_en. The func SDC held it at 0 and the shift SDC at 1, so its budget timed nothing. We first left it free in
+func, with the flow holding it at 0 only until the scan enable tree is built after the clock tree
 (``CES_HOLD_SCAN_EN``). The first run (cts-8) stopped in post-tree repair at -14.49 ns: the budget was against
 ``clk_core`` alone, and the pclk chain's SE pins made a path across the two clocks with no common period. The SDC now
 gives ``scan_en`` the budget of each chain's clock and declares the two cross pairs false. On cts-8's tree, with
@@ -68,6 +68,45 @@ gives ``scan_en`` the budget of each chain's clock and declares the two cross pa
    same, repeaters 600 um                                      -0.228              34
 
 The committed tree is the third line. The rest is left to the post-tree repair.
+
+The first route-9 run (``make signoff`` in a fresh clone of 44c227b) routed cleanly but stopped in the third post-route
+ECO round. With ``scan_en`` free in func its paths end at every scan flop, so the rounds' port-skew step took 13,209
+``clk_core`` registers as port registers, found 4,198 of them late and moved 73 clock leaves in round 1 and 27 in
+round 2 (route-8: 3). Each move shifted launch and capture of many paths, and the rounds did not converge:
+
+.. code-block:: text
+
+   round 1 before slow: setup -0.311 ns, 141 endpoints; 675 slew, 27 capacitance
+   round 1 after slow:  setup -0.159 ns, 23 endpoints;  after fast: hold -0.059 ns, 22 endpoints; 46 routing violations
+   round 2 after slow:  setup -0.432 ns, 77 endpoints;  after fast: hold -0.036 ns, 8 endpoints;  64 routing violations
+   round 3: [ERROR RSZ-0074] Failed to build tree from global routes for pin
+            'u_reassembler/circuit_select\[17\]$_SDFFCE_PN0P_/Q' ... found route to 1 pins, expected 7
+
+``signoff run --only clocks`` on the database after round 2 showed that sign-off counts those registers too:
+
+.. code-block:: text
+
+   fail port_skew/func/ss_100C_1v60/clk_core: 1.2167 ns (at most 0.5), g_jitter[1].u_lo/p1_rdata[17]$_DFFE_PP_/CLK
+        at 6.3, mean 5.084; 279 of 10362 port registers over
+   fail port_skew/func/tt_025C_1v80/clk_core: 0.71331 ns (at most 0.5), ... 59 of 10362 port registers over
+
+Holding every scan flop within 0.5 ns of the mean would mean balancing the whole tree, whose gated banks arrive
+about 1.1 ns before the free registers at ss. The tester changes ``scan_en`` between shift and capture at the shift
+rate, so we time it there instead. The shift SDC leaves it free against 40% of the 50 ns period for each chain's
+clock, the limit for ports in shift, where the port-skew limit is 3% of the period (1.5 ns). Sign-off's func mode
+sets ``CES_HOLD_SCAN_EN`` (``[[mode]] vars`` in ``signoff/ces_top.toml``), so func holds ``scan_en`` at 0 as in
+release 1.0, and so does the hand-off's func SDC. The flow still times ``scan_en`` in func against half the
+``clk_core`` period after the tree, which is the stricter bound. The port-skew step of the rounds leaves ``scan_en``
+out of the port inputs, and a setup repair that stops on RSZ-0074 is repeated without rebuffering.
+
+The second route-9 run repeated the first up to detailed routing in the same clone (the route stage from the global
+route again), brought to e659d83, whose changes touch no input that the stages up to routing read; the ECO rounds,
+fill and finish then ran at e659d83. An early sign-off run on the tree's database (``signoff run --early 4_cts.odb``)
+first refused the shift mode's false pairs through ``scan_en`` as unbounded crossings, and a 50 ns bound in their place
+as over the 12.86 ns max-delay limit. In shift both clocks run at 50 ns, so those paths are now timed as they stand,
+and the func pairs are set only while ``scan_en`` is free (the flow after the tree); the early run then passed.
+
+@RESULTS@
 
 Outline. ``core_size.tcl`` derived a core of 3,398.94 x 2,124.32 um from the mended netlist, four sites wider than
 the frozen one. The core is now held at its RTL-freeze size (``FROZEN_CORE_SIZE``), so pins, straps and sign-off's
