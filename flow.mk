@@ -1,6 +1,7 @@
 FLOW_VARIANT ?= base
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
 FLOW_RESULTS = $(CURDIR)/build/flow/results/sky130hd/ces_top/$(FLOW_VARIANT)
+FLOW_REPORTS = $(CURDIR)/build/flow/reports/sky130hd/ces_top/$(FLOW_VARIANT)
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT)
 
 include flow/route_eco.mk
@@ -79,11 +80,14 @@ flow-route: flow-grt
 	$(ORFS) route
 	$(RESTAMP_RECORD)
 
-# Further detailed passes, with antenna rounds, on a routed database whose pass limit left violations. It writes
-# 5_2_route.odb again, so the flow's fill and finish stages then run on the result.
+# The nets named in the last ECO round's markers are routed again, followed by further detailed passes and antenna
+# rounds. It writes 5_2_route.odb again, so the flow's fill and finish stages then run on the result, and it leaves
+# the database as it is when that round left no marker.
+CLEANUP_MARKERS ?= $(FLOW_REPORTS)/5_route_eco$(lastword $(ECO_ROUNDS))_drc.rpt
+
 flow-route-cleanup:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup \
-	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION)
+	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION) CLEANUP_MARKERS=$(CLEANUP_MARKERS)
 
 # One round of slew, setup and hold repair on the routed database (settings in flow/route_eco.mk). It also writes
 # 5_2_route.odb again.
@@ -103,9 +107,16 @@ $(FLOW_RESULTS)/5_2_route_eco%.done:
 	$(MAKE) flow-route-eco ECO_ROUND=$*
 	touch $@
 
-# The flow's fill and finish stages then run on the result of the last round.
+# The flow's fill and finish stages then run on the result of the last round and its cleanup.
+CLEANUP_STAMP = $(FLOW_RESULTS)/5_2_route_cleanup.done
+
+$(CLEANUP_STAMP): $(lastword $(ECO_STAMPS))
+	$(MAKE) flow-route-cleanup
+	touch $@
+
 flow-final: flow-route
 	$(MAKE) $(ECO_STAMPS)
+	$(MAKE) $(CLEANUP_STAMP)
 	$(ORFS) finish
 	$(RESTAMP_RECORD)
 
