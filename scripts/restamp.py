@@ -139,7 +139,14 @@ def stage_digests(stages):
     return digests
 
 
+# The cell list and the SRAM run-time views are read by synthesis. Taken by the file before them instead, they
+# followed a later stage's older leftovers once, and were dated at the epoch with it.
+SYNTH_INPUT_DIRS = ("build/cells/", "build/flow/sram/")
+
+
 def stage_of(name, stages, current):
+    if os.path.relpath(os.path.abspath(name), ROOT).startswith(SYNTH_INPUT_DIRS):
+        return 0
     for index, (_, prefixes, _) in enumerate(stages):
         if os.path.basename(name).startswith(prefixes):
             return index
