@@ -3,9 +3,10 @@ set constraint_dir [expr {[info exists ::env(CES_SDC_DIR)] ? $::env(CES_SDC_DIR)
 
 source $constraint_dir/clocks.sdc
 
-# scan_en is left free here, so that its change between shift and capture is timed to every SE and SCE pin against
-# its budget in scan_ports.sdc. The flow holds it at 0 until the scan enable tree is built after the clock tree,
-# because the chains' temporary tree before then would only mislead repair.
+# The tester holds scan_en at 0 in func, and sign-off and the hand-off hold it so by setting CES_HOLD_SCAN_EN; its
+# change between shift and capture is timed in shift. The flow holds it only until the scan enable tree is built
+# after the clock tree, because the chains' temporary tree before then would only mislead repair, and from there on
+# times it against its func budget in scan_ports.sdc.
 if {[info exists ::env(CES_HOLD_SCAN_EN)] && $::env(CES_HOLD_SCAN_EN)} {
   set_case_analysis 0 [get_ports scan_en]
 }

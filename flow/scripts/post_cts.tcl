@@ -112,7 +112,8 @@ estimate_parasitics -placement
 # (an o21ai_0 at 6 ns on 0.14 pF). Slew and load are repaired before timing.
 # Routed wires run longer than the placement estimate, so they get a margin: route-4 had 1,303 slew misses at ss
 # on nets that passed here.
-# From here on scan_en is timed as sign-off times it: the SDC holds it at 0 only while CES_HOLD_SCAN_EN is set.
+# From here on the flow times scan_en against its func budget: the SDC holds it at 0 only while CES_HOLD_SCAN_EN is
+# set.
 unset_case_analysis [get_ports scan_en]
 set ::env(CES_HOLD_SCAN_EN) 0
 repair_design -slew_margin 30 -cap_margin 20 -verbose
