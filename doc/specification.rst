@@ -239,7 +239,8 @@ clk_core      12.860 ns       50 ns            0.4 / 0.05 ns
 pclk          20 ns           50 ns            0.6 / 0.05 ns
 ============  ==============  ===============  ==============================
 
-Modes are ``func`` and ``shift``. In shift ``scan_en`` is 1 by case analysis and both clocks run at 20 MHz.
+Modes are ``func`` and ``shift``. In func ``scan_en`` is 0 by case analysis. In shift both clocks run at 20 MHz and
+``scan_en`` is free, so that its change between shift and capture is timed to every scan flop and clock gate.
 
 Two things cross between the clocks:
 
