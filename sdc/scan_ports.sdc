@@ -20,17 +20,22 @@ set_output_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # SCAN ENABLE
-# scan_en reaches the flops and clock gates of every chain, so it has the budget of each chain's clock. In shift both
-# clocks run at the tester's 50 ns, so a path from one clock's budget to the other clock's chain is timed as it
-# stands. In func the two clocks have no common period, and the enable changes only between shift and capture, at
-# the time that the tester sets for each clock, so such a path is false there. Sign-off holds scan_en at 0 in func,
-# which leaves those paths out.
+# scan_en reaches the flops and clock gates of every chain, so it has the budget of each chain's clock. It changes
+# only between shift and capture, at the time that the tester sets for each clock, so a path from one clock's budget
+# to the other clock's chain is no timing path of its own. In shift both clocks run at the tester's 50 ns, and such a
+# path keeps its setup check as a bound but has no hold check: the pclk budget counts from pclk's mean arrival, about
+# 3.5 ns ahead of clk_core's at ss, which would read as a hold miss at every clk_core chain. In func the two clocks
+# have no common period, so such a path is false there. Sign-off holds scan_en at 0 in func, which leaves those
+# paths out.
 set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 set_input_delay {*}$apb_clock -max $apb_scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$apb_clock -min 0.0 [get_ports scan_en] -add_delay
 set scan_en_held [expr {[info exists ::env(CES_HOLD_SCAN_EN)] && $::env(CES_HOLD_SCAN_EN)}]
-if {$constraint_mode eq "func" && !$scan_en_held} {
+if {$constraint_mode eq "shift"} {
+  set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+} elseif {!$scan_en_held} {
   set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
   set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
