@@ -74,8 +74,8 @@ arrival, or move the budget by the difference.
 ========  ==================================  =====================
 Clock     Mean arrival at the registers       Run
 ========  ==================================  =====================
-clk_core  5.13 ns ss, 2.89 ns tt, 1.90 ns ff  route-8 and eco1-a, sign-off runs
-pclk      1.53 ns ss, 0.87 ns tt, 0.59 ns ff  route-8 and eco1-a, sign-off runs
+clk_core  5.06 ns ss, 2.84 ns tt, 1.87 ns ff  route-9, recording sign-off run
+pclk      1.52 ns ss, 0.86 ns tt, 0.58 ns ff  route-9, recording sign-off run
 ========  ==================================  =====================
 
 In func the budgets are those of the specification.
@@ -104,7 +104,19 @@ capture is timed to every scan flop and clock gate. It reaches the chains of bot
 of each, to the SE and SCE pins of that clock's chains. A path from one clock's budget to the other clock's chains is
 false, since the tester sets the enable for each clock on its own.
 
-@SCANEN@
+The block meets that budget with room. The figures are worst slacks from ``scan_en`` to the SE and SCE pins of each
+clock's chains, on route-9's final database with the sign-off run's extraction of each corner, one corner loaded at
+a time (``scripts/scan_enable_slack.tcl``). The func lines give the flow's own bound after the tree, with
+``scan_en`` free against half the period of each clock, which the block also meets.
+
+=======================  ========  =============  ============  ============  ============
+Mode and budget          Clock     Endpoints      Setup at ss   Hold at ss    Hold at ff
+=======================  ========  =============  ============  ============  ============
+shift, 20 ns             clk_core  13,210         +23.64 ns     +1.872 ns     +0.629 ns
+shift, 20 ns             pclk      86             +21.91 ns     +2.288 ns     +0.890 ns
+func, 6.43 ns and 10 ns  clk_core  13,210         +0.066 ns     +1.872 ns     +0.629 ns
+func, 6.43 ns and 10 ns  pclk      86             +5.731 ns     +2.288 ns     +0.890 ns
+=======================  ========  =============  ============  ============  ============
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_4``, 10 fF on each south output and 20 fF on
 each west output. A weaker driver or a larger load at the chip level takes from the budget.
@@ -147,11 +159,11 @@ there. The abstract obstructs met5 between the straps, so no chip wire may cross
 ==============  ===============  ==================  ==================================================
 Net             Static IR drop   Worst at            Run
 ==============  ===============  ==================  ==================================================
-VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-8 and eco1-a, whole sign-off runs, tt at 1.80 V
-VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-8 and eco1-a, whole sign-off runs, tt at 1.80 V
+VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-9, recording sign-off run, tt at 1.80 V
+VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-9, recording sign-off run, tt at 1.80 V
 ==============  ===============  ==================  ==================================================
 
-The drop was computed with ideal supplies at the feed points, at 202.7 mW on the testbench workload. The chip grid's
+The drop was computed with ideal supplies at the feed points, at 204.0 mW on the testbench workload. The chip grid's
 own drop from its bumps to the strap ends adds to it. The specification's limit is 3% per rail for the two levels
 together, so the chip grid may take at most 3% less the block's figure.
 
@@ -238,20 +250,21 @@ their power is taken as 10 mW a macro. These figures rest on that and are estima
 
 - the slack of every SRAM read, which has half a period after the falling edge (Constraints of the CES block, SRAM
   read timing),
-- the static IR drop above and the power it was computed at, at 202.7 mW in all (route-8),
+- the static IR drop above and the power it was computed at, at 204.0 mW in all (route-9),
 - any arc of the timing models that passes through an SRAM.
 
 Sign-off
 --------
 
-Route-8 is signed off: ``signoff run signoff/ces_top.toml`` on its database ended SIGNOFF PASS with the locked limits
-compared (29 checks passed; frozen, rebuilt, levels and faults not applicable, at 8f4782e), and the release run on
-the same database at c0b3b19 ended SIGNOFF PASS with 30 checks passed (the README's Release section). The margins are thin: setup +0.0017 ns at ss, and
-26.99 fF against the 27.56 fF limit on ``u_acr_state`` ``dout0[7]``. The figures that rest on the SRAMs' typical-only
-view (above) are estimates, whatever the verdict.
+Route-9 is not signed off. Its recording run (``signoff run signoff/ces_top.toml --record``, in a fresh clone at
+7c0002f) passed 28 checks and failed electrical on one scan net at ss and tt: the hold delay cell ``hold19818`` drives
+the scan input of ``u_reassembler/line_data[3][52]`` around the ``g_jitter[1].u_hi`` macro, 2.85 ns of slew against
+1.5 and 190.6 fF against 100.7 at ss. The net carries only the scan path, which ``scan_en`` at 0 keeps out of
+functional operation. The four-state reset check of the final netlist also fails (``runs/18_mended_rtl.rst``). Both
+stand in ``signoff/pending``. The setup margin is thin: +0.0043 ns at ss. The figures that rest on the SRAMs'
+typical-only view (above) are estimates, whatever the verdict.
 
-ECO 1 (run eco1-a) is not yet signed off. Its recording run passed every check but the ECO's own goal on rerouted
-nets (572 against the 530 derived from its plan), with setup +0.0039 ns at ss on the same path as route-8's, hold
-+0.055 ns at ff, port-register skew 0.434 ns at ss and the same electrical and IR figures (``runs/17_eco_1.rst``).
-Its ``freq_word`` and ``freq_circuit`` are valid only with ``freq_valid``: a packet dropped by an enable's clear in
-the cycle after its last beat may load them without a strobe.
+Release 1.0 (route-8) is signed off, with SIGNOFF PASS from its release run at c0b3b19 (``runs/releases.rst``). It
+strobes a frequency word for a packet that an enable's clear drops in the cycle after its last beat, and the present
+RTL does not. For such a packet ``freq_word`` and ``freq_circuit`` may change without ``freq_valid``, so they are valid
+only with ``freq_valid``.

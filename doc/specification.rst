@@ -21,10 +21,11 @@ D = 8 x floor(1536 / (8 x CIRCUITS)) words of 64 bits (64 words, 512 B or 2 ms o
 
 The plan estimated 38,000 cells at 32 circuits. Synthesis of the full RTL gave 70,877 cells at 32 circuits and 59,904
 at 24 (runs, record 02), so the size parameter is set to 24, the accepted value nearest the planned size. The planned
-size is corrected to the synthesized count at 24: 60,098 cells, 10,736 of them flops (run place-8, RTL c9eb705, the
-flow's settings). The locked limits carry 76,000 cells as the planned figure, twice the first planned 38,000 and
-1.26 times the corrected 60,098. Sign-off's size check allows 1.5 times that figure (114,000 logic cells, buffers and
-ties aside) in the synthesized netlist, which held 56,405 at route-8.
+size is corrected to the synthesized count at 24: 60,251 cells, 10,739 of them flops, for the present RTL (run
+route-9, RTL 43f23ea, the flow's settings; 60,098 for release 1.0's RTL c9eb705 at run place-8). The locked limits
+carry 76,000 cells as the planned figure, twice the first planned 38,000 and 1.26 times the corrected count.
+Sign-off's size check allows 1.5 times that figure (114,000 logic cells, buffers and ties aside) in the synthesized
+netlist, which held 56,573 at route-9.
 
 ==========================  ==============  ============  ==========================================================
 Unit                        Plan (cells)    Synthesis     Main cost
@@ -38,6 +39,8 @@ ces_reassembler             5,000           5,239         classifier, counter en
 rest of the block           500             6,584         read capture flops of the ten wrappers, time base
 whole block                 38,000          60,098
 ==========================  ==============  ============  ==========================================================
+
+The unit figures are those of release 1.0's RTL (c9eb705). The present RTL has 153 cells more in all.
 
 RTL freeze
 ----------

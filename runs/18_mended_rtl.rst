@@ -108,6 +108,53 @@ first refused the shift mode's false pairs through ``scan_en`` as unbounded cros
 as over the 12.86 ns max-delay limit. In shift both clocks run at 50 ns, so those paths are now timed as they stand,
 and the func pairs are set only while ``scan_en`` is free (the flow after the tree); the early run then passed.
 
+Rounds, cleanup and the last misses
+-----------------------------------
+
+With ``scan_en`` out of the port-skew step, round 1 took 552 ``clk_core`` port registers and moved 4 clock leaves
+(route-8: 3). The rounds then converged on timing but left router markers, which the first run's rounds had too:
+
+.. code-block:: text
+
+   round 1 after slow: setup -0.187 ns, 25 endpoints; after fast: hold -0.049 ns, 4 endpoints; 1,057 nets changed; 42 markers
+   round 2 after slow: setup -0.020 ns, 4 endpoints;  after fast: hold +0.043 ns; 178 nets changed
+   round 3 after slow: setup +0.004 ns; hold +0.307 ns at ss, +0.052 ns at ff; 24 nets changed; 113 markers
+
+The markers lay on three nets that cross the ``g_jitter[1].u_hi`` and ``g_jitter[0].u_hi`` macros from the south band
+to the north strip (shorts and spacing against the macro's obstructions and the straps), and round 2's ten passes had
+stalled on them from the third. The rounds' incremental global route allows congestion, so such a net can be guided
+through a macro. ``flow/scripts/route_cleanup.tcl`` now runs after the last round: every signal net named in its
+markers loses its wires and its diodes (5 nets, 14 diodes) and is routed again, then detailed passes and antenna
+rounds follow. It ended with no marker and no antenna violation. In the same clone it ran by its make target, and
+fill and finish by the flow's, after the make run had been stopped (below).
+
+The cleanup left one net longer than before: the hold delay cell ``hold19818`` (dlygate4sd3_1) drives the scan input
+of ``u_reassembler/line_data[3][52]`` in the north strip from south of the macro, now around it. Sign-off read 2.85 ns
+of slew at ss (limit 1.5) and 190.6 fF (limit 100.7). A drivers step after the cleanup (extraction, then the rounds'
+drivers step) buffered it with a buf_4 and two buf_8 and routed it cleanly, but ``repair_antennas`` then stopped on
+signal 11 in ``RepairAntennas::setDiodeLoc`` in the same session, so the step was dropped and the miss is listed in
+``signoff/pending``. Untried: the antenna repair in a process of its own, or hold repair that places a delay cell
+beside its load.
+
+Sign-off also read a hold miss in shift that the SDC had made: with both clocks at 50 ns, the ``pclk`` budget of
+``scan_en`` counts from ``pclk``'s mean arrival (1.5 ns at ss), about 3.5 ns before ``clk_core``'s, and every
+``clk_core`` chain failed hold from it (-1.581 ns at ss on 11,962 endpoints). The cross pairs now keep their setup
+check but have no hold check in shift.
+
+The four-state reset check of the final netlist (``make final-checks``) fails: ``psn_out_valid``, ``psn_out_last`` and
+``psn_out_keep`` are unknown from ``clk_core`` cycle 717. It fails the same way on the synthesized netlist, and passes
+on the RTL and on the synthesized netlist of the delivered RTL. With ``ces_acr.sv`` or ``ces_playout.sv`` taken back
+to the delivered file the synthesized netlist passes, and with ``ces_reassembler.sv`` taken back it still fails, so
+the unknown follows the mapping rather than one mend. Sign-off's two-state gate simulation, from random starts and
+from all ones, passes on both netlists. Its source was not found and it is listed in ``signoff/pending``.
+
+A restamp fault also showed here: files of ``build/cells`` and ``build/flow/sram`` took the stage of the file before
+them in date order, which after the first run's leftover round logs was the route stage, so a restore dated them at
+the epoch and synthesis ran again. The synthesized database and the first three floorplan databases that it wrote
+(``1_synth.odb``, ``2_1`` to ``2_3``) equalled byte for byte those of a CI run in another clone at fb61d2f, whose
+inputs to those stages are the same, so the run was stopped and the results were dated again in stage order by
+hand. ``scripts/restamp.py`` now puts those two folders in the synthesis stage.
+
 @RESULTS@
 
 Outline. ``core_size.tcl`` derived a core of 3,398.94 x 2,124.32 um from the mended netlist, four sites wider than

@@ -9,112 +9,114 @@ at 77.76 MHz, with ten SRAM macros.
 
 ![Routed layout](doc/images/ces_top_routed.png)
 
-The routed layout of run eco1-a (release 1.0 with ECO 1), drawn by `make flow-routed-picture FLOW_VARIANT=eco1`: the
-eight 2 KB memories in two rows against the north edge, the two 1 KB memories at the east end of the logic region,
-and the logic's wiring along the south edge.
+The routed layout of run route-9, drawn by `make flow-routed-picture`: the eight 2 KB memories in two rows against
+the north edge, the two 1 KB memories at the east end of the logic region, and the logic's wiring along the south
+edge.
 
 ## Targets and results
 
-The ECO 1 column is release 1.0's layout (route-8) with ECO 1, run eco1-a, made by `make eco-final` in this checkout
-at 80e6fdc. Its figures come from `signoff run signoff/ces_top_eco1.toml --record` at 76c6ec8 on that layout
-(`runs/17_eco_1.rst`), not yet from a `make signoff` in a fresh clone. The ECO stage has changed since (Status); its
-latest run is not in this table, since sign-off judged only its frozen figures and slack. The 1.0 column is route-8
-(`runs/16_eco_buffers.rst`, `runs/releases.rst`).
+Route-9 is the layout of the present RTL. It was made by `make flow-final` in a fresh clone with an empty `build/`,
+from 44c227b up to detailed routing and at 7c0002f from the post-route ECO rounds on (`runs/18_mended_rtl.rst` gives
+each step). The figures come from `signoff run signoff/ces_top.toml --record` at 7c0002f on that database and from
+`make final-checks` there.
 
-| Target | Required | ECO 1 (eco1-a) | 1.0 (route-8) |
-| --- | --- | --- | --- |
-| Circuits | 32 planned, 24 to 40 accepted | 24 (legal range 24 to 32, 23 and 33 refused at elaboration) | same |
-| Cells | about 38,000 | 60,062 at synthesis of the patched RTL (planned size corrected to 60,098, specification, Sizing) | 60,098 |
-| Approved cell list | every instance on it | all 632,134 instances | all 632,005 |
-| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | setup +0.0039 ns at ss, extracted parasitics | +0.0017 ns |
-| pclk | 50 MHz | no failing pclk setup path | same |
-| Hold (ss and ff) | no violation | +0.297 ns at ss, +0.055 ns at ff | same |
-| Scan shift | 20 MHz, eight chains | flush through all eight chains on the final netlist; shift setup +7.01 ns at ss | +7.05 ns |
-| Egress throughput | 100% of beats accepted | 100 (bench workload) | 100 |
-| ACR updates | 100% of accepted packets | 100 (bench workload) | 100 |
-| ACR update bound | 8 cycles from the header | last write at edge 8, RTL assertion | same |
-| Outline | about 1.6:1, 45% start | core 3,397.10 x 2,124.32 um (1.60:1), 44.82% at the start | same |
-| Signal layers | met1 to met4 | no net above met4 | same |
-| Clock slew | 150 ps at tt (sign-off) | 131 ps at tt | 131 ps |
-| Port-register skew | 0.5 ns | 0.434 ns at ss, 0.261 ns at tt, 0.187 ns at ff | 0.441, 0.265, 0.189 ns |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss; worst 1.463 ns (limit 1.5) and 27.0 fF (limit 27.56) at ss | 1.463 ns, 26.99 fF |
-| Static IR drop | 3% per rail | 0.56% VDD, 0.57% VSS at 202.8 mW (estimate: SRAM power from the limits' 10 mW) | 0.56%, 0.57% |
-| DRC and LVS | clean | clean, no router marker, no antenna violation | same |
-| ECO frozen figures | the ECO's own bounds | 93 cells added (180), 14 removed (30), 0 moved, 0 resized, 572 nets rerouted (530: missed) | -- |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the nets_rerouted goal alone (run before the miss was listed in `signoff/pending`), 29 checks passed | SIGNOFF PASS (release run, 30 checks) |
+| Target | Required | Route-9 |
+| --- | --- | --- |
+| Circuits | 32 planned, 24 to 40 accepted | 24 (legal range 24 to 32, 23 and 33 refused at elaboration) |
+| Cells | about 38,000 | 60,251 at synthesis, 10,739 flops (planned size corrected to that count, specification, Sizing) |
+| Approved cell list | every instance on it | all 636,202 instances |
+| clk_core | 77.76 MHz (12.86 ns), slow corner, OCV | setup +0.0043 ns at ss, extracted parasitics |
+| pclk | 50 MHz | no failing pclk setup path |
+| Hold (ss and ff) | no violation | +0.307 ns at ss, +0.052 ns at ff |
+| Scan shift | 20 MHz, eight chains | flush through all eight chains on the final netlist; shift setup +5.54 ns at ss |
+| `scan_en` | 20 ns of 50 in shift, each chain's clock | setup +23.64 ns at ss, hold +0.629 ns at ff (`clk_core` chains) |
+| Egress throughput | 100% of beats accepted | 100 (bench workload) |
+| ACR updates | 100% of accepted packets | 100 (bench workload) |
+| ACR update bound | 8 cycles from the header | last write at edge 8, RTL assertion |
+| Outline | about 1.6:1, 45% start | core 3,397.10 x 2,124.32 um (1.60:1), 44.82% at the start, 47.9% routed |
+| Signal layers | met1 to met4 | no net above met4 |
+| Clock slew | 150 ps at tt (sign-off) | 128 ps at tt |
+| Port-register skew | 0.5 ns in func | 0.370 ns at ss, 0.249 ns at tt, 0.175 ns at ff (1.140 ns at ss in shift, limit 1.5) |
+| Slew and capacitance | Liberty's and the SDC's limits, SRAM inputs 0.5 ns | missed on one scan net at ss and tt (2.85 ns against 1.5, 190.6 fF against 100.7, `signoff/pending`); no SRAM input over 0.5 ns |
+| Static IR drop | 3% per rail | 0.56% VDD, 0.57% VSS at 204.0 mW (estimate: SRAM power from the limits' 10 mW) |
+| DRC and LVS | clean | clean, no router marker, no antenna violation |
+| Own checks of the layout | all pass | cell list, scan flush, clock arrivals and utilization pass; the four-state reset check of the netlist fails (`signoff/pending`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, electrical failed (run made before the pending list) |
 
 ## Status
 
-Release 1.0 (commit c0b3b19, route-8) is signed off (`runs/releases.rst`). Release 1.1 is not yet signed off:
+Route-9 is not signed off. Release 1.0 (commit c0b3b19, route-8) is the last signed-off layout
+(`runs/releases.rst`).
 
-- Closed: the defect's bench case, the RTL patch, the scripted ECO stage on 1.0's database, its own checks, and
-  every sign-off check of eco1-a but one goal. A new mutant survivor of the ECO's sign-off run (110, in
-  the counter engine) is killed by the bench case `lost_turns` of `make eco-test`, which the sign-off bench list,
-  already at its 12 runs, does not hold. Hand-off views of eco1-a were built and loaded by their tools (4c850c1).
-  CI (`.ci/run` from a clean clone of 4335209, with an empty HOME) passed in 571 s.
-- Open: no ECO layout yet passes both the frozen goals and setup. eco1-a (the table's column, made by the ECO stage
-  as it stood at 80e6fdc) met setup (+0.0039 ns at ss) but rerouted 572 nets against the goal of 530. The ECO stage
-  as committed at 00d4466 keeps the wires of nets that only gain pins and blocks the free tracks beside 1.0's nets
-  on paths under 0.06 ns during routing. Its run eco1-o, judged by `signoff run --only frozen,slack`, meets every
-  frozen goal (354 nets rerouted) but misses setup at ss by 0.0122 ns on 1.0's playout clock-gate path, whose nets
-  and clock gained or lost a little coupling capacitance from the ECO's wires (`signoff/pending`, record 17). So no
-  release run of 1.1 and no `make signoff` in a fresh clone were made.
+- Closed: the four RTL defects, each with a bench case that fails on the delivered RTL and passes now; the whole
+  bench, mutants (28 of 30 and 18 of 20, the survivors answered by `make formal`) and coverage (lines 99.1%,
+  branches 97.9%) in the recording run; SRAM inputs held to 0.5 ns and met; `scan_en` timed in shift at every corner
+  and met; setup, hold, clocks, IR, DRC, LVS and every other sign-off check but one in the recording run. CI
+  (`.ci/run` in a clean clone of fb61d2f with an empty HOME, beside a flow run) passed in 984 s.
+- Open, each in `signoff/pending` with its figure and cause: the slew and load of one scan net that the post-route
+  cleanup routed around a macro (record 18), and the four-state reset check of route-9's netlists, which reads
+  `psn_out_valid` unknown from cycle 717 while the RTL and the delivered RTL's netlist pass. No `make signoff` ran
+  in one piece at a single commit (the steps and commits are in record 18), and no release run was made.
+- Hand-off views of route-9 were built and each loaded by its tool (`make handoff` in the same clone).
 - Known weaknesses and the release history are in `runs/releases.rst`.
 
-## Changes
+## Changes since release 1.0
 
-### 1.0 to ECO 1 (release 1.1 once signed off)
+- ACR: no frequency word from a packet whose circuit is cleared in the cycle after its last beat (ECO 1, now part of
+  `rtl/`). `freq_word` and `freq_circuit` are valid only with `freq_valid`.
+- Playout: the fill that depth adaptation measures at a turn begin counts a slot of the circuit that finishes in that
+  cycle, so a turn that plays its packet no longer makes the next turn a pause. The same fill reaches the skip
+  decision and the start of a waiting circuit.
+- Playout: a lost turn that meets a re-centre of its circuit is counted in RX_LOST. The turn comes first.
+- ACR: WINDOW is taken once an update, with KP and KI, so a write of ACR_CONTROL during an update gives the old or the
+  new WINDOW throughout.
+- Reassembler: `psn_in_ready` is low from the third `clk_core` edge after `rst_n` falls.
+- Every SRAM input is held to 0.5 ns of transition, the view's own default, in repair and at sign-off.
+- `scan_en` is timed in shift against the 20 ns budget of each chain's clock, at ss and ff, and held at 0 in func.
+  Its buffer tree is built so that the flow can also time it against half the `clk_core` period.
+- The interface and integration notes give the APB access bound, the port behaviour around a reset, the cycles in
+  which the ACR takes its settings and the other bounds that a chip team needs to integrate the block.
 
-- Defect: a packet in flight when its circuit is disabled and enabled again, with the enable's clear in the cycle
-  after its last beat, was counted in RX_DROPPED but still sent its frequency word. The specification drops it
-  (`doc/specification.rst`, Egress pipeline, which now gives the outcome of a clear in every cycle of an update).
-- Fix: the ACR blocks the strobe and the countdown of such a word (`eco/ces_acr.patch`). `freq_word` and
-  `freq_circuit` are valid only with `freq_valid` (`doc/interface.rst`, Ports).
-- ECO: made on 1.0's final database by a scripted stage (`make eco-final`, `eco.mk`): the patched RTL is
-  synthesized with the flow's settings, the changed registers' fan-in cones are copied into the database, dead
-  gates are removed, the new cells are placed with every other cell locked and their nets routed again
-  (`doc/eco_1.rst`, record 17). `rtl/`, `tb/`, `sdc/` and `flow/` still build 1.0, and `make signoff` signs off
-  both.
-- Testbench: case `+test=clear_packet +seed=17` (`eco/tb.patch`) fails on 1.0's RTL at that cycle and passes on
-  1.1's.
+Each RTL defect has a case in the project's testbench that fails on the delivered RTL e6ec720 and passes now
+(`make bench-before`, part of `make test`). The ECO stage that made ECO 1 on release 1.0's database (`eco.mk`,
+`eco/`, `flow/scripts/eco_*.tcl` but the round scripts, `signoff/ces_top_eco1.toml`) is no longer part of `make` or
+CI. It runs at commit f31ddb8 (`doc/eco_1.rst`).
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the project's own quick checks: size check, cell-list check and its bad case, four-state reset check and its bad case, testbench |
-| `make eco-test` | the ECO's bench case on 1.0's RTL (it must fail) and the whole bench with that case on 1.1's |
-| `make ci` | what `.ci/run` calls: `make test`, `make eco-test`, `signoff run --only lock,design,bench,mutants,coverage` (and `lock,design,bench` for 1.1), and the flow to global placement with its checks and `signoff run --early` |
+| `make test` | the project's own quick checks: size check, cell-list check and its bad case, four-state reset check and its bad case, testbench, and the defect cases on the delivered RTL (`make bench-before`) |
+| `make ci` | what `.ci/run` calls: `make test`, `signoff run --only lock,design,bench,mutants,coverage`, and the flow to global placement with its checks and `signoff run --early` |
 | `make formal` | the SBY proofs of the surviving mutants |
 | `make model` | the two Murphi protocol models (installs rumur; outside CI) |
 | `make flow-place` | synthesis, floorplan, macro and pin placement, power grid, scan, global and detailed placement |
-| `make flow-final` | release 1.0: the flow on to the clock tree, routing, three post-route ECO rounds, fill and GDS |
-| `make eco-final` | release 1.1: ECO 1 on 1.0's final database, then fill and GDS (flow variant `eco1`) |
-| `make signoff` | rebuilds 1.0 and the ECO, runs `signoff` on both configurations and the own checks of both final layouts (`make final-checks`, `make eco-final-checks`); it fails where any of them fails |
-| `make handoff`, `make eco-handoff` | hand-off views of 1.0 (`build/handoff`) or 1.1 (`build/handoff_eco1`), each loaded in its tool |
+| `make flow-final` | the flow on to the clock tree, routing, three post-route ECO rounds, the cleanup of the last round's router markers, fill and GDS |
+| `make signoff` | `make flow-final`, then `signoff run signoff/ces_top.toml` and the own checks of the final layout (`make final-checks`); it fails where any of them fails |
+| `make handoff` | hand-off views in `build/handoff`, each loaded in its tool |
 
 The hand-off holds the GDS with the SRAM layouts, the netlist with and without supplies, SPEF and SDC for each
 sign-off corner and mode, a LEF abstract, Liberty models at ss and ff, the pin-order file and the approved-list
-scripts (`doc/integration.rst`, Views).
+scripts (`doc/integration.rst`, Hand-off views).
 
 The tools are those of the machine image: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME),
 Verilator, Icarus Verilog, SBY, KLayout, Magic and the `signoff` command, with the sky130A kit in $PDK_ROOT.
 `.ci/run` checks that they are present and installs the few Debian packages that the scripts use. Sign-off is the
-installed `signoff` command, configured in `signoff/ces_top.toml` (1.0) and `signoff/ces_top_eco1.toml` (1.1), both
-with the locked limits in `signoff/ces_top.limits.toml`. Build output goes to `build/`, which is not committed. Flow
-results are kept by the content of each stage's inputs (`scripts/restamp.py`), so a checkout laid anew over a kept
-`build/` redoes only the stages whose inputs changed.
+installed `signoff` command, configured in `signoff/ces_top.toml` with the locked limits in
+`signoff/ces_top.limits.toml`. Build output goes to `build/`, which is not committed. Flow results are kept by the
+content of each stage's inputs (`scripts/restamp.py`), so a checkout laid anew over a kept `build/` redoes only the
+stages whose inputs changed.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file (release 1.0's frozen RTL) |
-| `eco/` | patches of ECO 1 (RTL and testbench) and the design file that names the patched copies |
+| `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | testbench, reference model, SRAM simulation models, Murphi models |
 | `formal/` | SBY proofs of the surviving mutants |
 | `sdc/` | constraints by clock and interface, modes `func` and `shift` |
-| `flow/` | ORFS configuration, floorplan, pin order, power grid, scan, placement, clock tree, routing and ECO scripts |
-| `scripts/` | approved cell list and its check, SRAM run-time views, four-state check, scan flush, floorplan check, clock arrivals, utilization, layout picture, hand-off views, ECO netlist comparison, results by content |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `flow/` | ORFS configuration, floorplan, pin order, power grid, scan, placement, clock tree, routing and post-route ECO scripts |
+| `scripts/` | approved cell list and its check, SRAM run-time views, four-state check, scan flush, floorplan check, clock arrivals, scan enable slack, utilization, layout picture, hand-off views, results by content |
+| `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, constraints, floorplan, integration, protocol models, ECO 1 |
 | `runs/` | table of runs, a record of each run that decided something, release history and known weaknesses |
 | `tests/` | inputs that the project's own checks use |
+| `eco/`, `eco.mk` | ECO 1's patches and stage on release 1.0, which run at f31ddb8 and are outside the build and CI |
