@@ -237,7 +237,11 @@ kit's cut resistances, max rules at ss and min rules at ff, each corner in a pro
 - repairs setup and hold at both corners, and legalizes with every unchanged cell locked.
 
 The nets of changed cells lose their wires and are routed again incrementally (global, then detailed, then antenna
-rounds), and the round reports both corners on a new extraction. The causes that shaped it are in
+rounds), and the round reports both corners on a new extraction. The incremental global route allows congestion, so
+a net can be guided through a macro, where the detailed passes cannot clear it. After the last round,
+``flow/scripts/route_cleanup.tcl`` therefore takes every signal net named in that round's router markers, removes
+its wires and diodes and routes it again, followed by further passes and antenna rounds (route-9: 113 markers on five
+nets, none left). The rerouted nets are not repaired again, which left one scan net over its slew limit on route-9. The causes that shaped it are in
 ``runs/15_clean_sign_off.rst`` and ``runs/16_eco_buffers.rst``.
 
 Checks

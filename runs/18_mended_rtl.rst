@@ -155,7 +155,47 @@ the epoch and synthesis ran again. The synthesized database and the first three 
 inputs to those stages are the same, so the run was stopped and the results were dated again in stage order by
 hand. ``scripts/restamp.py`` now puts those two folders in the synthesis stage.
 
-@RESULTS@
+Sign-off of route-9
+-------------------
+
+``signoff run signoff/ces_top.toml -D variant=base --record`` in the clone at 7c0002f, with the locked limits
+compared. The pending list (2f4be49) was written during the run, and the verdict did not take it in:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 5 pins over; worst ANTENNA_14818/DIODE 2.85 ns (at most 1.5),
+              u_reassembler/line_data[3][52]$_DFF_P_/SCD 2.85 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst hold19818/X 190.6 fF (at most 100.7)
+         (the same in shift, and at tt 1.781 ns and 182.7 fF; ff passes)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 2249 s
+   SIGNOFF FAIL ces_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels,
+         faults, record
+
+==================================  ==================  ==================
+Figure                              route-8 (1.0)       route-9
+==================================  ==================  ==================
+cells at synthesis                  60,098              60,251
+setup at ss (func)                  +0.0017 ns          +0.0043 ns
+hold at ss / ff (func)              +0.297 / +0.055 ns  +0.307 / +0.052 ns
+setup at ss (shift)                 +7.05 ns            +5.54 ns
+port-register skew at ss (func)     0.441 ns            0.370 ns
+clock slew at tt                    131 ps              128 ps
+worst slew at ss                    1.463 ns (SRAM)     2.85 ns (one scan net, listed)
+IR drop VDD / VSS                   0.56 / 0.57%        0.56 / 0.57%
+power                               202.7 mW            204.0 mW
+DRC, LVS, antennas                  clean               clean
+==================================  ==================  ==================
+
+``make final-checks`` in the clone: the cell list (636,202 instances), the scan flush of all eight chains with its
+broken-link case, the clock arrivals at both corners in both modes with their fault, and the utilization check with
+its off-target case passed; the four-state reset check of the netlist failed (above). ``make handoff`` in the clone
+wrote every view of route-9 and loaded each in its tool. ``make handoff-fault`` was not run again.
+
+Not done: a ``make signoff`` in one piece at a single commit, the drivers step that would clear the electrical miss,
+and the source of the four-state miss.
 
 Outline. ``core_size.tcl`` derived a core of 3,398.94 x 2,124.32 um from the mended netlist, four sites wider than
 the frozen one. The core is now held at its RTL-freeze size (``FROZEN_CORE_SIZE``), so pins, straps and sign-off's

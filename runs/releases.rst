@@ -25,6 +25,13 @@ at 5c1a77f and 7c493dd, whose changes to the flow were only in the post-route EC
 The commits after c0b3b19 up to 9129196 changed only documentation and ``scripts/restamp.py``'s listing of its
 inputs outside a git checkout.
 
+Route-9
+-------
+
+Route-9 (RTL 43f23ea, the four defects mended and ECO 1 in ``rtl/``) is not a release: its recording run ended
+SIGNOFF FAIL on one scan net's slew and load, and the four-state reset check of its netlist fails, both listed in
+``signoff/pending`` (record 18). Its hand-off views were built by ``make handoff`` in the clone that made it.
+
 Known weaknesses
 ----------------
 
@@ -44,9 +51,14 @@ Found by tests, proofs or reasoning and left as they are:
   route-7). ``post_cts.tcl`` joins it to the nearest gate's clock net.
 - The routed databases fail the placement check with padding (on route-4, two tie cells whose one-site padding is
   short). The ECO rounds then check placement without padding, which passes, and routing and DRC pass.
-- The margins at sign-off are thin: setup +0.0017 ns at ss, and 26.99 fF against 27.56 on ``u_acr_state``
-  ``dout0[7]`` (route-8). A change anywhere upstream of the ECO stage can reopen either, and the ECO rounds then have
-  to close it.
+- The setup margin at sign-off is thin: +0.0017 ns at ss on route-8, +0.0043 ns on route-9. A change anywhere
+  upstream of the ECO stage can reopen it, and the ECO rounds then have to close it.
+- The post-route cleanup routes the nets of the last round's markers again without repairing them afterwards
+  (route-9: one scan net left at 2.85 ns of slew at ss). A drivers step that repaired it stopped in
+  ``repair_antennas`` on signal 11 and was dropped.
+- ``scan_en`` is held at 0 in sign-off's func mode and timed in shift. Left free in func, its paths make every scan
+  flop a port register, and the 0.5 ns port-skew limit would then bind the whole tree (1.217 ns at ss on the first
+  route-9 run).
 - The ECO rounds' port-skew step finds port registers as ``scripts/clock_arrivals.tcl`` does, and its mean at ss was
   about 0.33 ns above sign-off's on route-7e, so its 0.15 ns margin stands for sign-off's 0.5 ns limit only as
   measured there (``flow/scripts/eco_port_skew.tcl``).

@@ -79,6 +79,8 @@ utilization of the core, or the cell count without taps.
    eco1-n          eco 1     ECO routing         five paths per endpoint, 324 nets; stopped (record 17)
    eco1-o          eco 1     GDS, frozen+slack   -0.012    --         3           0.055 0         0    100 paths per endpoint, 413 nets; 354 rerouted, frozen goals met (record 17)
    cts-8           43f23ea   clock tree repair   -14.49    --         --          --    --        --   scan_en free, budget against clk_core alone; stopped on the pclk chain's pair (record 18)
+   route-9a        43f23ea   ECO round 3         -0.432    -9.14      77          -0.036 0         64   scan_en free in func: 13,209 port registers, 73 leaves moved; RSZ-0074 in round 3 (record 18)
+   route-9         43f23ea   GDS, signoff        0.004     --         0           0.052 0         0    rounds, marker cleanup; SIGNOFF FAIL on one scan net's slew (listed, record 18)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
