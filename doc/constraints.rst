@@ -94,7 +94,10 @@ false path from ``clk_core`` through        The enable changes only between shif
 ``scan_en`` to ``pclk``, and from ``pclk``  tester sets for each clock, so the budget of one clock does not bind the
 through ``scan_en`` to ``clk_core`` (func,  other clock's chain. The two clocks have no common period in func, so the
 while ``scan_en`` is free: the flow after   check across them has no meaning there (-14.49 ns at the tree, record 18).
-the tree)                                   In shift both run at 50 ns, and those paths are timed as they stand.
+the tree)                                   In shift both run at 50 ns, and those paths keep their setup check.
+hold false path on the same pairs (shift)   The ``pclk`` budget counts from ``pclk``'s mean arrival, about 3.5 ns
+                                            before ``clk_core``'s at ss, so every ``clk_core`` chain would read a
+                                            hold miss from it (-1.581 ns at ss, record 18).
 ``set_case_analysis 1`` on ``rst_n`` and    The tester holds both resets released while it shifts. Their shift budget
 ``presetn`` (shift)                         of 20 ns would otherwise exceed the 12.86 ns bound that they keep as
                                             asynchronous inputs.

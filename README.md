@@ -79,8 +79,9 @@ Route-9 is not signed off. Release 1.0 (commit c0b3b19, route-8) is the last sig
 
 Each RTL defect has a case in the project's testbench that fails on the delivered RTL e6ec720 and passes now
 (`make bench-before`, part of `make test`). The ECO stage that made ECO 1 on release 1.0's database (`eco.mk`,
-`eco/`, `flow/scripts/eco_*.tcl` but the round scripts, `signoff/ces_top_eco1.toml`) is no longer part of `make` or
-CI. It runs at commit f31ddb8 (`doc/eco_1.rst`).
+`eco/`, `scripts/eco_diff.py`, `flow/scripts/eco_netlist.tcl`, `eco_repair.tcl`, `eco_procs.tcl` and
+`eco_victims.tcl`, `signoff/ces_top_eco1.toml`) is no longer part of `make` or CI. It runs at commit f31ddb8
+(`doc/eco_1.rst`).
 
 ## Using the repository
 
