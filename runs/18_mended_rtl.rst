@@ -189,6 +189,10 @@ power                               202.7 mW            204.0 mW
 DRC, LVS, antennas                  clean               clean
 ==================================  ==================  ==================
 
+``signoff run --only electrical --out build/signoff_electrical`` in the clone at 2f4be49, with the pending list in
+force, matched every failing item to a row (``SIGNOFF PARTIAL ... open: electrical``), so a whole run with the list
+would read SIGNOFF OPEN, since every other check passed in the recording run.
+
 ``make final-checks`` in the clone: the cell list (636,202 instances), the scan flush of all eight chains with its
 broken-link case, the clock arrivals at both corners in both modes with their fault, and the utilization check with
 its off-target case passed; the four-state reset check of the netlist failed (above). ``make handoff`` in the clone

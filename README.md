@@ -41,7 +41,7 @@ each step). The figures come from `signoff run signoff/ces_top.toml --record` at
 | Static IR drop | 3% per rail | 0.56% VDD, 0.57% VSS at 204.0 mW (estimate: SRAM power from the limits' 10 mW) |
 | DRC and LVS | clean | clean, no router marker, no antenna violation |
 | Own checks of the layout | all pass | cell list, scan flush, clock arrivals and utilization pass; the four-state reset check of the netlist fails (`signoff/pending`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, electrical failed (run made before the pending list) |
+| Sign-off | SIGNOFF PASS | recording run: SIGNOFF FAIL, 28 checks passed, electrical failed (made before the pending list); `signoff run --only electrical` with the list: electrical open, every failing item matched by a pending row |
 
 ## Status
 
