@@ -52,7 +52,8 @@ Route-9 is not signed off. Release 1.0 (commit c0b3b19, route-8) is the last sig
   bench, mutants (28 of 30 and 18 of 20, the survivors answered by `make formal`) and coverage (lines 99.1%,
   branches 97.9%) in the recording run; SRAM inputs held to 0.5 ns and met; `scan_en` timed in shift at every corner
   and met; setup, hold, clocks, IR, DRC, LVS and every other sign-off check but one in the recording run. CI
-  (`.ci/run` in a clean clone of fb61d2f with an empty HOME, beside a flow run) passed in 984 s.
+  (`.ci/run` in a clean clone of 26c2c47 with an empty HOME) passed in 1,082 s. The commits after 26c2c47 change
+  only the README, the constraints note and record 18.
 - Open, each in `signoff/pending` with its figure and cause: the slew and load of one scan net that the post-route
   cleanup routed around a macro (record 18), and the four-state reset check of route-9's netlists, which reads
   `psn_out_valid` unknown from cycle 717 while the RTL and the delivered RTL's netlist pass. No `make signoff` ran
