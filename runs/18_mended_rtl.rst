@@ -102,8 +102,9 @@ out of the port inputs, and a setup repair that stops on RSZ-0074 is repeated wi
 The second route-9 run repeated the first up to detailed routing in the same clone (the route stage from the global
 route again), brought to e659d83. Of the inputs that the stages up to routing read, e659d83 changes only
 ``sdc/scan_ports.sdc``, whose func pairs through ``scan_en`` are now set only while ``scan_en`` is free: before the
-tree it is held at 0 and they matched no path, and from the tree on they stand as before. The ECO rounds, fill and
-finish then ran at e659d83. An early sign-off run on the tree's database (``signoff run --early 4_cts.odb``)
+tree it is held at 0 and they matched no path, and from the tree on they stand as before. The ECO rounds then ran
+at e659d83, and the marker cleanup, fill and finish (below) at 2eb782d, whose further changes are the cleanup step
+and the restamp fix. An early sign-off run on the tree's database (``signoff run --early 4_cts.odb``)
 first refused the shift mode's false pairs through ``scan_en`` as unbounded crossings, and a 50 ns bound in their place
 as over the 12.86 ns max-delay limit. In shift both clocks run at 50 ns, so those paths are now timed as they stand,
 and the func pairs are set only while ``scan_en`` is free (the flow after the tree); the early run then passed.

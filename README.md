@@ -15,9 +15,9 @@ edge.
 
 ## Targets and results
 
-Route-9 is the layout of the present RTL. It was made by `make flow-final` in a fresh clone with an empty `build/`,
-from 44c227b up to detailed routing and at 7c0002f from the post-route ECO rounds on (`runs/18_mended_rtl.rst` gives
-each step). The figures come from `signoff run signoff/ces_top.toml --record` at 7c0002f on that database and from
+Route-9 is the layout of the present RTL. It was made in a fresh clone with an empty `build/`: by `make flow-final`
+at 44c227b up to detailed routing, the post-route ECO rounds at e659d83, and the marker cleanup, fill and finish by
+their make targets at 2eb782d (`runs/18_mended_rtl.rst` gives each step and what each commit changed). The figures come from `signoff run signoff/ces_top.toml --record` at 7c0002f on that database and from
 `make final-checks` there.
 
 | Target | Required | Route-9 |
