@@ -100,7 +100,7 @@ release 1.0, and so does the hand-off's func SDC. The flow still times ``scan_en
 out of the port inputs, and a setup repair that stops on RSZ-0074 is repeated without rebuffering.
 
 The second route-9 run repeated the first up to detailed routing in the same clone (the route stage from the global
-route again), brought to e659d83. Of the inputs that the stages up to routing read, e659d83 changes only
+route again), brought to e659d83. Of the inputs that the stages up to routing read, the commits from 44c227b to e659d83 change only
 ``sdc/scan_ports.sdc``, whose func pairs through ``scan_en`` are now set only while ``scan_en`` is free: before the
 tree it is held at 0 and they matched no path, and from the tree on they stand as before. The ECO rounds then ran
 at e659d83, and the marker cleanup, fill and finish (below) at 2eb782d, whose further changes are the cleanup step
