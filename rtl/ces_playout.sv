@@ -531,10 +531,14 @@ module ces_playout #(
       end
     end
 
-    // Turn state takes the shared next value at every opening; after a re-centre or clear the fresh flag or
-    // the idle mode hides it until the next update.
+    // Turn state is cleared with the circuit, so that none of it is unknown after reset, and takes the shared next
+    // value at every other opening; after a re-centre the fresh flag hides it until the next update.
     always_ff @(posedge state_clock) begin
-      turn_q <= turn_next;
+      if (reset_hit[c]) begin
+        turn_q <= '0;
+      end else begin
+        turn_q <= turn_next;
+      end
     end
 
     assign play_sequence[c] = sequence_q;

@@ -240,18 +240,27 @@ module ces_segmenter #(
     logic [15:0] sequence_q;
     logic [31:0] stamp_q;
 
+    // The core reset opens the gate too, so that no register of the bank is unknown after reset, even where a
+    // mapping does not keep the start and allocation selects ahead of the old value.
     ces_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (accept && in_circuit == 5'(c)),
+      .enable      (!rst_n || (accept && in_circuit == 5'(c))),
       .test_enable (scan_en),
       .gated_clock (state_clock)
     );
 
     always_ff @(posedge state_clock) begin
-      position_q <= new_position;
-      slot_q     <= new_slot;
-      half_q     <= use_half;
-      dropping_q <= use_dropping;
+      if (!rst_n) begin
+        position_q <= '0;
+        slot_q     <= '0;
+        half_q     <= 1'b0;
+        dropping_q <= 1'b0;
+      end else begin
+        position_q <= new_position;
+        slot_q     <= new_slot;
+        half_q     <= use_half;
+        dropping_q <= use_dropping;
+      end
     end
 
     // Sequence and stamp of the next packet
