@@ -42,7 +42,7 @@ check-cells-fault: cells
 	grep -q "OFF LIST sky130_fd_sc_hd__a41o_1" build/cells/off_list.log
 	grep -q "OFF LIST sky130_fd_sc_hd__dfrtp_1" build/cells/off_list.log
 
-test: check-size check-cells-fault xcheck xcheck-fault bench bench-before
+test: check-size check-cells-fault xcheck xcheck-fault xcheck-before bench bench-before
 
 # CONTINUOUS INTEGRATION
 # Three parts run side by side: the own tests, the function checks of the command, and the flow to global placement
