@@ -7,7 +7,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_
 include flow/route_eco.mk
 
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-check flow-check-bad flow-picture flow-cts flow-grt flow-route flow-final \
-	flow-routed-picture flow-route-cleanup flow-route-eco flow-clean
+	flow-routed-picture flow-route-cleanup flow-route-drivers flow-route-eco flow-clean
 
 # RESULTS BY CONTENT
 # The flow's makefiles decide by dates. Each flow target below records the content of the committed inputs with the
@@ -107,16 +107,29 @@ $(FLOW_RESULTS)/5_2_route_eco%.done:
 	$(MAKE) flow-route-eco ECO_ROUND=$*
 	touch $@
 
-# The flow's fill and finish stages then run on the result of the last round and its cleanup.
+# The routed database is then extracted at each corner, and drivers over a slew or capacitance limit get the
+# drivers step of the ECO rounds, with the changed nets routed again (flow/scripts/route_drivers.tcl); nothing is
+# changed when no driver is over a limit.
+flow-route-drivers:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_drivers.tcl RUN_LOG_NAME_STEM=5_2_route_drivers \
+	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION) ECO_ROUNDS="$(ECO_ROUNDS)"
+
+# The flow's fill and finish stages then run on the result of the last round, its cleanup and the drivers step.
 CLEANUP_STAMP = $(FLOW_RESULTS)/5_2_route_cleanup.done
+DRIVERS_STAMP = $(FLOW_RESULTS)/5_2_route_drivers.done
 
 $(CLEANUP_STAMP): $(lastword $(ECO_STAMPS))
 	$(MAKE) flow-route-cleanup
 	touch $@
 
+$(DRIVERS_STAMP): $(CLEANUP_STAMP)
+	$(MAKE) flow-route-drivers
+	touch $@
+
 flow-final: flow-route
 	$(MAKE) $(ECO_STAMPS)
 	$(MAKE) $(CLEANUP_STAMP)
+	$(MAKE) $(DRIVERS_STAMP)
 	$(ORFS) finish
 	$(RESTAMP_RECORD)
 

@@ -59,7 +59,13 @@ puts "eco_slow_drivers: [dict size $upsized] drivers upsized"
 # placed along the wire and left there. Here a pin over its slew or capacitance limit at either corner, whose driver
 # is a macro or has no larger listed size, gets a buffer: a load pin over the limit moves to a buf_8 beside its
 # driver, which takes the far wire; a driver pin over the limit hands all its loads to a buf_4 placed just outside
-# the macro's edge beside the pin.
+# the macro's edge beside the pin. A standard cell with no larger listed size (a hold delay cell, route-9) hands all
+# the loads of its net to one buf_8 beside it, and the net's antenna diodes are removed, so that the antenna rounds
+# that follow judge the new nets; route-9's drivers step had given a buf_8 of its own to a diode pin, and
+# repair_antennas then stopped on signal 11 in dbInst::getBBox. A diode pin is never taken as a load.
+proc is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"}]
+}
 proc outside_edge {iterm} {
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
@@ -96,12 +102,45 @@ foreach corner $::env(CORNERS) {
       set master [[$driver getInst] getMaster]
       if {![$master isBlock] && ([dict exists $upsized [[$driver getInst] getName]]
                                  || [next_drive [$master getName]] ne "")} continue
+      if {[dict exists $taken [$net getName]]} continue
+      if {![$master isBlock]} {
+        # One buffer beside the cell for the whole net, without its diodes
+        dict set taken [$net getName] 1
+        set loads {}
+        set diodes {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          set load_iterm [sta::sta_to_db_pin $load]
+          if {[is_diode $load_iterm]} {
+            lappend diodes [$load_iterm getInst]
+          } else {
+            lappend loads $load
+          }
+        }
+        if {![llength $loads]} continue
+        foreach diode $diodes { odb::dbInst_destroy $diode }
+        set diodes [llength $diodes]
+        lassign [$driver getAvgXY] found x y
+        set cell sky130_fd_sc_hd__buf_8
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {$x / double($unit)}] \
+          [expr {$y / double($unit)}]] -buffer_name eco${::eco_round}_load_buffer_$buffered \
+          -net_name eco${::eco_round}_load_net_$buffered
+        puts [format "eco_slow_drivers: %s over its %s limit at %s (driver %s, %s): %s eco%d_load_buffer_%d at %.1f %.1f for %d loads, %d diodes removed" \
+          $name [string range $check 5 end] $corner [[$driver getInst] getName] [$master getName] $cell $::eco_round \
+          $buffered [expr {$x / double($unit)}] [expr {$y / double($unit)}] [llength $loads] $diodes]
+        incr buffered
+        continue
+      }
       dict set taken $name 1
       if {[$iterm isOutputSignal]} {
-        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          if {![is_diode [sta::sta_to_db_pin $load]]} { lappend loads $load }
+        }
+        if {![llength $loads]} continue
         lassign [outside_edge $iterm] x y
         set cell sky130_fd_sc_hd__buf_4
       } else {
+        if {[is_diode $iterm]} continue
         set loads [list $pin]
         if {[$master isBlock]} {
           lassign [outside_edge $driver] x y
