@@ -117,6 +117,8 @@ foreach corner $::env(CORNERS) {
           }
         }
         if {![llength $loads]} continue
+        # The violators were listed before any change, so the moved loads are not taken again behind the new buffer
+        foreach load $loads { dict set taken [get_full_name $load] 1 }
         foreach diode $diodes { odb::dbInst_destroy $diode }
         set diodes [llength $diodes]
         lassign [$driver getAvgXY] found x y
