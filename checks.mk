@@ -49,6 +49,8 @@ scan-flush-fault:
 # Own checks of the routed design, for what the sign-off command does not measure. Each runs to the end, and the
 # target fails if any of them failed.
 FINAL_DATABASE = $(FLOW_RESULTS)/6_final.odb
+# The four-state reset check runs on the netlist of each stage, from synthesis to the final database.
+XCHECK_LAYOUT = $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb) $(FINAL_DATABASE)
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 ARRIVAL_RUNS = slow-func fast-func slow-shift fast-shift
 
@@ -56,7 +58,7 @@ final-checks:
 	status=0; \
 	$(MAKE) final-cells || status=1; \
 	$(MAKE) scan-flush scan-flush-fault SCAN_DESIGN=$(FINAL_DATABASE) || status=1; \
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_DATABASE) || status=1; \
+	for netlist in $(XCHECK_LAYOUT); do $(MAKE) xcheck-netlist XCHECK_NETLIST=$$netlist || status=1; done; \
 	$(MAKE) clock-arrivals clock-arrivals-fault || status=1; \
 	$(MAKE) utilization utilization-fault || status=1; \
 	exit $$status

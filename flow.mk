@@ -108,11 +108,14 @@ $(FLOW_RESULTS)/5_2_route_eco%.done:
 	touch $@
 
 # The routed database is then extracted at each corner, and drivers over a slew or capacitance limit get the
-# drivers step of the ECO rounds, with the changed nets routed again (flow/scripts/route_drivers.tcl); nothing is
-# changed when no driver is over a limit.
+# drivers step of the ECO rounds, with the changed nets routed again (flow/scripts/route_drivers.tcl), and then
+# antenna rounds in a session of their own (flow/scripts/route_antennas.tcl); nothing is changed where nothing is over
+# a limit.
 flow-route-drivers:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_drivers.tcl RUN_LOG_NAME_STEM=5_2_route_drivers \
 	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION) ECO_ROUNDS="$(ECO_ROUNDS)"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas \
+	    CLEANUP_END_ITERATION=$(CLEANUP_END_ITERATION)
 
 # The flow's fill and finish stages then run on the result of the last round, its cleanup and the drivers step.
 CLEANUP_STAMP = $(FLOW_RESULTS)/5_2_route_cleanup.done

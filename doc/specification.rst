@@ -21,26 +21,27 @@ D = 8 x floor(1536 / (8 x CIRCUITS)) words of 64 bits (64 words, 512 B or 2 ms o
 
 The plan estimated 38,000 cells at 32 circuits. Synthesis of the full RTL gave 70,877 cells at 32 circuits and 59,904
 at 24 (runs, record 02), so the size parameter is set to 24, the accepted value nearest the planned size. The planned
-size is corrected to the synthesized count at 24: 60,251 cells, 10,739 of them flops, for the present RTL (run
-route-9, RTL 43f23ea, the flow's settings; 60,098 for release 1.0's RTL c9eb705 at run place-8). The locked limits
-carry 76,000 cells as the planned figure, twice the first planned 38,000 and 1.26 times the corrected count.
+size is corrected to the synthesized count at 24: 61,538 cells, 10,739 of them flops, for the present RTL (run
+route-10, RTL 2cfa0cb, the flow's settings; 60,251 for RTL 43f23ea at run route-9, 60,098 for release 1.0's RTL
+c9eb705 at run place-8). The locked limits carry 76,000 cells as the planned figure, twice the first planned 38,000
+and 1.24 times the corrected count.
 Sign-off's size check allows 1.5 times that figure (114,000 logic cells, buffers and ties aside) in the synthesized
 netlist, which held 56,573 at route-9.
 
 ==========================  ==============  ============  ==========================================================
 Unit                        Plan (cells)    Synthesis     Main cost
 ==========================  ==============  ============  ==========================================================
-ces_playout                 8,000           14,171        per-circuit playout state and slot states in flops
-ces_segmenter               8,500           13,768        per-half sequence and stamp, header read across circuits
-ces_acr                     5,000           7,354         gain shifters, three prefix adders, u x frames
-ces_packetizer              3,000           6,457         48-entry queue with removal from the middle
+ces_playout                 8,000           15,844        per-circuit playout state and slot states in flops
+ces_segmenter               8,500           13,712        per-half sequence and stamp, header read across circuits
+ces_acr                     5,000           7,315         gain shifters, three prefix adders, u x frames
+ces_packetizer              3,000           6,431         48-entry queue with removal from the middle
 ces_regs and ces_apb        5,600           6,525         per-circuit banks, capture and read pipeline
-ces_reassembler             5,000           5,239         classifier, counter engine, delay line
-rest of the block           500             6,584         read capture flops of the ten wrappers, time base
-whole block                 38,000          60,098
+ces_reassembler             5,000           5,137         classifier, counter engine, delay line
+rest of the block           500             6,574         read capture flops of the ten wrappers, time base
+whole block                 38,000          61,538
 ==========================  ==============  ============  ==========================================================
 
-The unit figures are those of release 1.0's RTL (c9eb705). The present RTL has 153 cells more in all.
+The unit figures are those of the present RTL (2cfa0cb) in run route-10's synthesis report, macros aside.
 
 RTL freeze
 ----------
@@ -260,6 +261,14 @@ Resets
 ``rst_n`` and ``presetn`` are synchronized into their own domains by ``ces_reset_sync`` (two flops), and every flop
 uses a synchronous reset because the list has no flop with an asynchronous set or reset. After a core reset a counter
 sweeps the 256 rows of the context and ACR memories with zeros, and the core is ready when it ends.
+
+Per-circuit state that is read before a circuit first loads it is cleared at the core reset, even where the RTL
+selects a fixed value in its place on first use: the segmenter's byte position, timeslot, half and dropping flag,
+and the playout's turn state. A mapped netlist need not keep such a select ahead of the old value, and the four-state
+reset check of the netlist then sees the unknown on ``psn_out_valid``. The other clock-gated per-circuit banks (the
+playout's slot states, sequence, word and mode, the segmenter's sequence and stamp, and the configuration banks of
+``ces_regs``) load reset values through gates that the core reset opens. The segmenter's per-half header copies have
+no reset; they feed only header data, and a half's copy is loaded when the half starts to fill.
 
 The minimum lengths in the interface note follow from what each reset must clear. ``rst_n`` must reach every core flop
 with a reset, including the core side of the APB handshake (access state, acknowledge and counter read request).

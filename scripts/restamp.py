@@ -50,7 +50,7 @@ FLOW_STAGES = [
     ("route", ("5_2_", "maze", "route.guide", "congestion", "drt_"),
      ["flow/route_eco.mk", "flow/scripts/route_eco.tcl", "flow/scripts/eco_clock_slew.tcl",
       "flow/scripts/eco_port_skew.tcl", "flow/scripts/eco_slow_drivers.tcl", "flow/scripts/route_cleanup.tcl",
-      "flow/scripts/route_drivers.tcl",
+      "flow/scripts/route_drivers.tcl", "flow/scripts/route_antennas.tcl",
       "scripts/handoff/spef.tcl"]),
     ("finish", ("5_3_", "5_route", "6_"), []),
 ]

@@ -98,15 +98,12 @@ if {![dict size $changed]} {
 log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_route_drivers.rpt
 
-# DETAILED ROUTING AND ANTENNAS
+# DETAILED ROUTING
+# Antennas are repaired in a process of its own (route_antennas.tcl): in this session repair_antennas stopped on
+# signal 11 in dbInst::getBBox, on route-9's routed database, with and without the diodes of the changed net.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drivers_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_drivers.log \
   -or_seed 1 -droute_end_iter $::env(CLEANUP_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
 log_cmd detailed_route {*}$arguments
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas -allow_congestion
-  log_cmd detailed_route {*}$arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_drivers.log
 puts "route_drivers: [drt::detailed_route_num_drvs] routing violations"
 
 if {![design_is_routed]} {
