@@ -311,7 +311,7 @@ Mutant proofs
 
 Four mutants survive every bench run, so we answer them with SBY proofs under ``formal/``, run by ``make formal``
 at 24 circuits. Each proof also has a run on a weakened input that must fail. The times are from one ``make formal``
-run (two jobs) of RTL 43f23ea.
+run (three jobs) of RTL 2cfa0cb.
 
 =========================  ========================================================  ==============  =========
 Mutant                     What is proved                                            Engine, depth   Run time
