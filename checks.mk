@@ -1,4 +1,4 @@
-.PHONY: xcheck xcheck-netlist xcheck-fault xcheck-before scan-flush scan-flush-fault final-checks final-cells clock-arrivals \
+.PHONY: xcheck xcheck-netlist xcheck-fault xcheck-before scan-enable-slack scan-flush scan-flush-fault final-checks final-cells clock-arrivals \
 	clock-arrivals-fault utilization utilization-fault
 
 # FOUR-STATE RESET CHECK
@@ -33,6 +33,23 @@ xcheck-before: build/cells/dont_use.mk build/flow/sram/sky130_sram_2kbyte_1rw1r_
 	! scripts/xcheck.sh $(XCHECK_BEFORE_DIR)/unmended.v
 	grep -q '^XCHECK FAIL psn_out_valid is' build/xcheck/unmended/sim.log
 	@echo "xcheck-before: the netlist of the RTL without the bank resets fails with an unknown psn_out_valid"
+
+# SCAN ENABLE SLACK
+# Worst setup and hold from scan_en to each clock's SE and SCE pins on the final database, with the sign-off run's
+# extraction of each corner and one corner loaded at a time: shift against its 20 ns budgets, and func with scan_en
+# free as the flow times it after the tree (the integration note, Port budgets).
+SIGNOFF_PARASITICS ?= build/signoff/ces_top/parasitics
+SCAN_ENABLE_RUNS = shift-ss_100C_1v60 shift-ff_n40C_1v95 func-ss_100C_1v60 func-ff_n40C_1v95
+
+scan-enable-slack:
+	mkdir -p build/scan_enable/$(FLOW_VARIANT)
+	status=0; \
+	for run in $(SCAN_ENABLE_RUNS); do \
+	  env CES_HOLD_SCAN_EN=0 MODE=$${run%%-*} CORNER=$${run#*-} DATABASE=$(FINAL_DATABASE) \
+	    SPEF=$(SIGNOFF_PARASITICS)/$${run#*-}.spef openroad -no_init -no_splash -exit scripts/scan_enable_slack.tcl >build/scan_enable/$(FLOW_VARIANT)/$$run.log 2>&1 || status=1; \
+	  sed -n '/^scan_en in/,$$p' build/scan_enable/$(FLOW_VARIANT)/$$run.log; \
+	done; \
+	exit $$status
 
 # SCAN FLUSH
 # The chains are stitched after global placement, so the placed database is the first that has them.

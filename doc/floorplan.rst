@@ -231,9 +231,10 @@ kit's cut resistances, max rules at ss and min rules at ff, each corner in a pro
 - moves the leaves that clock late port registers (more than 0.15 ns after the mean of the port registers at ss, as
   the flow finds them) to a copy of their driver placed halfway to them (``flow/scripts/eco_port_skew.tcl``),
 - repairs slew, capacitance and fanout with ``scan_en`` free, gives each driver still over a slew limit the next
-  listed drive strength, and where there is none (a macro, or a cell at its largest size) buffers the pin: a far
-  load moves to a ``buf_8`` beside its driver, and a macro pin over its capacitance limit hands its loads to a
-  ``buf_4`` just outside the macro edge (``flow/scripts/eco_slow_drivers.tcl``),
+  listed drive strength, and where there is none buffers: a far load of a macro moves to a ``buf_8`` beside it, a
+  macro pin over its capacitance limit hands its loads to a ``buf_4`` just outside the macro edge, and a cell at its
+  largest size hands all the loads of its net to a ``buf_8`` beside it, without the net's diodes; a diode pin is
+  never taken as a load (``flow/scripts/eco_slow_drivers.tcl``),
 - repairs setup and hold at both corners, and legalizes with every unchanged cell locked.
 
 The nets of changed cells lose their wires and are routed again incrementally (global, then detailed, then antenna
@@ -241,8 +242,11 @@ rounds), and the round reports both corners on a new extraction. The incremental
 a net can be guided through a macro, where the detailed passes cannot clear it. After the last round,
 ``flow/scripts/route_cleanup.tcl`` therefore takes every signal net named in that round's router markers, removes
 its wires and diodes and routes it again, followed by further passes and antenna rounds (route-9: 113 markers on five
-nets, none left). The rerouted nets are not repaired again, which left one scan net over its slew limit on route-9. The causes that shaped it are in
-``runs/15_clean_sign_off.rst`` and ``runs/16_eco_buffers.rst``.
+nets, none left). A rerouted net can be longer than before, so ``flow/scripts/route_drivers.tcl`` then extracts the
+database at each corner and gives the drivers over a limit the rounds' drivers step, with their nets routed again,
+and ``flow/scripts/route_antennas.tcl``, in a session of its own, puts a diode beside each pin that is still over
+the antenna ratio and routes its net again; ``repair_antennas`` stopped on signal 11 at that point (record 19). The
+causes that shaped the rounds are in ``runs/15_clean_sign_off.rst`` and ``runs/16_eco_buffers.rst``.
 
 Checks
 ------
