@@ -93,7 +93,8 @@ flow-route-cleanup:
 # 5_2_route.odb again.
 flow-route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco$(ECO_ROUND) \
-	    ECO_END_ITERATION=$(ECO_END_ITERATION) ECO_ROUND=$(ECO_ROUND) ECO_PORT_SKEW=$(ECO_PORT_SKEW)
+	    ECO_END_ITERATION=$(ECO_END_ITERATION) ECO_ROUND=$(ECO_ROUND) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # A round runs again when its stamp is older than the global route or than the round before it. The stamp is
 # touched on a line of its own, so that make -n runs the round's sub-make as a dry run and touches nothing.

@@ -83,7 +83,7 @@ source [file join [file dirname [info script]] eco_clock_slew.tcl]
 if {$::env(ECO_PORT_SKEW)} {
   source [file join [file dirname [info script]] eco_port_skew.tcl]
 } else {
-  puts "route_eco: round $eco_round is the last, so no clock leaf moves for port-register skew"
+  puts "route_eco: round $eco_round moves no clock leaf for port-register skew"
 }
 
 # Every net that repair does not touch keeps its extracted wires here, so repair takes no margin: with the margins of
@@ -94,10 +94,13 @@ source [file join [file dirname [info script]] eco_slow_drivers.tcl]
 # Buffer removal stopped in the router on this database (GRT-0703, no segment at the pin), so it is skipped.
 # Rebuffering can meet a net whose global route no longer reaches all its pins after an earlier round (RSZ-0074, in
 # round 3 of the first route-9 run), and the resizer then stops. The repair is then repeated without rebuffering.
-if {[catch {log_cmd repair_timing -setup -skip_buffer_removal -verbose} message]} {
+# The last round aims above zero by ECO_SETUP_MARGIN, since no round follows to repair what its routing loses
+# (route-10: each round's repair read +0.004 ns at ss and its routed result was 0.13 to 0.44 ns below that).
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {[catch {log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose} message]} {
   if {![string match *RSZ-0074* $message]} { error $message }
   puts "route_eco: repair_timing stopped ($message); repeated without rebuffering"
-  log_cmd repair_timing -setup -skip_buffer_removal -skip_buffering -verbose
+  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering -verbose
 }
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] approved_swap.tcl]
