@@ -50,11 +50,8 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_cleanup_drc.rpt -out
 detailed_route {*}$arguments
 
 # ANTENNAS
-# Each round adds diodes by the nets that break the ratio and routes them again.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas -allow_congestion
-  detailed_route {*}$arguments
-}
+# They are left to flow/scripts/route_antennas.tcl after the drivers step: repair_antennas stopped on signal 11 here
+# on route-10 (RepairAntennas::setDiodeLoc, one net over the ratio), as it had in the drivers step on route-9.
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_cleanup.log
 puts "route_cleanup: [drt::detailed_route_num_drvs] routing violations"
 
