@@ -5,9 +5,9 @@ Integration of the CES block
 the fabric neighbor and the framers, and the clocks, resets, scan and APB enter at the west edge. Signals use met1
 to met4, and the supplies are the block's met5 straps.
 
-Every figure below names the run that produced it. Run route-9 is the routed layout of the present RTL at 24
-circuits (``runs/18_mended_rtl.rst``). It has the outline, pins and power grid of release 1.0's route-8, whose pin
-and strap figures it repeats exactly. The few figures of run route-2 come from an older 32-circuit netlist and
+Every figure below names the run that produced it. Run route-10 is the routed layout of the present RTL at 24
+circuits (``runs/19_bank_resets.rst``). It has the outline, pins and power grid of release 1.0's route-8 and of
+route-9, whose pin and strap figures it repeats exactly (its DEF's pin section equals route-9's). The few figures of run route-2 come from an older 32-circuit netlist and
 floorplan and were not measured again. Port names and the pin order do not depend on the circuit count.
 
 Pins
@@ -17,12 +17,12 @@ Each pin is a FIXED shape on the die edge, placed on the nearest routing track a
 of its edge (``flow/scripts/pins.tcl``). Within a bus bit 0 comes first along the edge. The order is held in
 ``flow/pin_order.txt``, which travels with the hand-off, and the south order is the one the fabric neighbor takes.
 
-=====  =====  =====  ==============  ===================  ===============================================
-Edge   Layer  Pins   Pin shape (um)  Pitch (um, route-9)  First and last pin centre (um, route-9)
-=====  =====  =====  ==============  ===================  ===============================================
-south  met2   221    0.28 x 1.0      15.18 to 15.64       x = 27.83 and 3,409.75, at y = 0.5
-west   met3   102    1.0 x 0.30      20.40 to 21.08       y = 32.30 and 2,135.54, at x = 0.5
-=====  =====  =====  ==============  ===================  ===============================================
+=====  =====  =====  ==============  ====================  ===============================================
+Edge   Layer  Pins   Pin shape (um)  Pitch (um, route-10)  First and last pin centre (um, route-10)
+=====  =====  =====  ==============  ====================  ===============================================
+south  met2   221    0.28 x 1.0      15.18 to 15.64        x = 27.83 and 3,409.75, at y = 0.5
+west   met3   102    1.0 x 0.30      20.40 to 21.08        y = 32.30 and 2,135.54, at x = 0.5
+=====  =====  =====  ==============  ====================  ===============================================
 
 The pitch is a whole number of tracks (0.46 um on met2, 0.68 um on met3), so it varies by one track along the edge.
 The groups follow each other in this order.
@@ -150,10 +150,10 @@ Supplies
 
 The block has one supply pair, VDD and VSS. Their pins are the block's horizontal met5 straps (1.60 um wide, 27.20 um
 pitch), which run from the west to the east die edge and alternate between the nets. There are 78 straps a net in
-route-9. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to VDD and VSS inside the block.
+route-10. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to VDD and VSS inside the block.
 
 The grid is designed to be fed at both ends of every met5 strap, at the west and east die edges
-(``flow/scripts/power_sources.tcl``), which gives 156 feed points a net in route-9. The chip grid must meet the straps
+(``flow/scripts/power_sources.tcl``), which gives 156 feed points a net in route-10. The chip grid must meet the straps
 there. The abstract obstructs met5 between the straps, so no chip wire may cross the block on met5.
 
 ==============  ===============  ==================  ==================================================
@@ -176,8 +176,8 @@ The block has full scan with eight chains, stitched by location after global pla
 =========================  ========  ===================================  =======
 Chain                      Clock     Flops                                Run
 =========================  ========  ===================================  =======
-``scan_in[0]`` to ``[6]``  clk_core  1,480 or 1,481 each (10,362 in all)  route-9
-``scan_in[7]``             pclk      86                                   route-9
+``scan_in[0]`` to ``[6]``  clk_core  1,480 or 1,481 each (10,362 in all)  route-10
+``scan_in[7]``             pclk      86                                   route-10
 =========================  ========  ===================================  =======
 
 The seven ``clk_core`` chains lie in horizontal stripes of equal flop count from south to north, and every chain
