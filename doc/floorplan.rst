@@ -222,20 +222,22 @@ parasitics. Antennas are repaired after global routing with a ratio margin of 30
 ends without overflow after 22 iterations, with met1 31.5% and met3 20.0% used (grt-9,
 ``runs/12_south_logic_region.rst``).
 
-Post-route ECO. ``make flow-final`` runs three rounds of ``flow/scripts/route_eco.tcl`` on each new detailed route
-before fill and finish. A round extracts the routed database as sign-off does (``scripts/handoff/spef.tcl``: the
+Post-route ECO. ``make flow-final`` runs six rounds of ``flow/scripts/route_eco.tcl`` on each new detailed route
+before fill and finish (``flow/route_eco.mk``; route-10 needed them, record 19). A round extracts the routed database as sign-off does (``scripts/handoff/spef.tcl``: the
 kit's cut resistances, max rules at ss and min rules at ff, each corner in a process of its own), then:
 
 - splits every clock net with a register clock pin over 0.22 ns of slew at ss between its driver and a copy of it
   (``flow/scripts/eco_clock_slew.tcl``),
-- moves the leaves that clock late port registers (more than 0.15 ns after the mean of the port registers at ss, as
-  the flow finds them) to a copy of their driver placed halfway to them (``flow/scripts/eco_port_skew.tcl``),
+- in rounds 1 and 2 only, moves the leaves that clock late port registers (more than 0.15 ns after the mean of the
+  port registers at ss, as the flow finds them) to a copy of their driver placed halfway to them
+  (``flow/scripts/eco_port_skew.tcl``),
 - repairs slew, capacitance and fanout with ``scan_en`` free, gives each driver still over a slew limit the next
   listed drive strength, and where there is none buffers: a far load of a macro moves to a ``buf_8`` beside it, a
   macro pin over its capacitance limit hands its loads to a ``buf_4`` just outside the macro edge, and a cell at its
   largest size hands all the loads of its net to a ``buf_8`` beside it, without the net's diodes; a diode pin is
   never taken as a load (``flow/scripts/eco_slow_drivers.tcl``),
-- repairs setup and hold at both corners, and legalizes with every unchanged cell locked.
+- repairs setup and hold at both corners (the last round setup to a 0.15 ns margin), and legalizes with every
+  unchanged cell locked.
 
 The nets of changed cells lose their wires and are routed again incrementally (global, then detailed, then antenna
 rounds), and the round reports both corners on a new extraction. The incremental global route allows congestion, so

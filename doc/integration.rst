@@ -7,8 +7,8 @@ to met4, and the supplies are the block's met5 straps.
 
 Every figure below names the run that produced it. Run route-10 is the routed layout of the present RTL at 24
 circuits (``runs/19_bank_resets.rst``). It has the outline, pins and power grid of release 1.0's route-8 and of
-route-9, whose pin and strap figures it repeats exactly (its DEF's pin section equals route-9's). The few figures of run route-2 come from an older 32-circuit netlist and
-floorplan and were not measured again. Port names and the pin order do not depend on the circuit count.
+route-9, whose pin and strap figures it repeats exactly (its DEF's pin section equals route-9's). The few figures of
+run route-2 come from an older 32-circuit netlist and floorplan and were not measured again. Port names and the pin order do not depend on the circuit count.
 
 Pins
 ----
@@ -74,8 +74,8 @@ arrival, or move the budget by the difference.
 ========  ==================================  =====================
 Clock     Mean arrival at the registers       Run
 ========  ==================================  =====================
-clk_core  5.06 ns ss, 2.84 ns tt, 1.87 ns ff  route-9, recording sign-off run
-pclk      1.52 ns ss, 0.86 ns tt, 0.58 ns ff  route-9, recording sign-off run
+clk_core  5.16 ns ss, 2.91 ns tt, 1.91 ns ff  route-10, recording sign-off run
+pclk      1.57 ns ss, 0.89 ns tt, 0.60 ns ff  route-10, recording sign-off run
 ========  ==================================  =====================
 
 In func the budgets are those of the specification.
@@ -105,17 +105,17 @@ of each, to the SE and SCE pins of that clock's chains. A path from one clock's 
 false, since the tester sets the enable for each clock on its own.
 
 The block meets that budget with room. The figures are worst slacks from ``scan_en`` to the SE and SCE pins of each
-clock's chains, on route-9's final database with the sign-off run's extraction of each corner, one corner loaded at
-a time (``scripts/scan_enable_slack.tcl``). The func lines give the flow's own bound after the tree, with
+clock's chains, on route-10's final database with the sign-off run's extraction of each corner, one corner loaded at
+a time (``make scan-enable-slack``, ``scripts/scan_enable_slack.tcl``). The func lines give the flow's own bound after the tree, with
 ``scan_en`` free against half the period of each clock, which the block also meets.
 
 =======================  ========  =============  ============  ============  ============
 Mode and budget          Clock     Endpoints      Setup at ss   Hold at ss    Hold at ff
 =======================  ========  =============  ============  ============  ============
-shift, 20 ns             clk_core  13,210         +23.64 ns     +1.872 ns     +0.629 ns
-shift, 20 ns             pclk      86             +21.91 ns     +2.288 ns     +0.890 ns
-func, 6.43 ns and 10 ns  clk_core  13,210         +0.066 ns     +1.872 ns     +0.629 ns
-func, 6.43 ns and 10 ns  pclk      86             +5.731 ns     +2.288 ns     +0.890 ns
+shift, 20 ns             clk_core  13,552         +23.70 ns     +1.822 ns     +0.628 ns
+shift, 20 ns             pclk      86             +21.88 ns     +2.481 ns     +0.882 ns
+func, 6.43 ns and 10 ns  clk_core  13,552         +0.128 ns     +1.822 ns     +0.628 ns
+func, 6.43 ns and 10 ns  pclk      86             +5.666 ns     +2.481 ns     +0.882 ns
 =======================  ========  =============  ============  ============  ============
 
 The block was timed with every input driven by ``sky130_fd_sc_hd__buf_4``, 10 fF on each south output and 20 fF on
@@ -159,11 +159,11 @@ there. The abstract obstructs met5 between the straps, so no chip wire may cross
 ==============  ===============  ==================  ==================================================
 Net             Static IR drop   Worst at            Run
 ==============  ===============  ==================  ==================================================
-VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-9, recording sign-off run, tt at 1.80 V
-VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-9, recording sign-off run, tt at 1.80 V
+VDD             0.56% (10.1 mV)  g_jitter[0].u_hi    route-10, recording sign-off run, tt at 1.80 V
+VSS             0.57% (10.3 mV)  g_jitter[1].u_hi    route-10, recording sign-off run, tt at 1.80 V
 ==============  ===============  ==================  ==================================================
 
-The drop was computed with ideal supplies at the feed points, at 204.0 mW on the testbench workload. The chip grid's
+The drop was computed with ideal supplies at the feed points, at 205.3 mW on the testbench workload. The chip grid's
 own drop from its bumps to the strap ends adds to it. The specification's limit is 3% per rail for the two levels
 together, so the chip grid may take at most 3% less the block's figure.
 
@@ -250,19 +250,26 @@ their power is taken as 10 mW a macro. These figures rest on that and are estima
 
 - the slack of every SRAM read, which has half a period after the falling edge (Constraints of the CES block, SRAM
   read timing),
-- the static IR drop above and the power it was computed at, at 204.0 mW in all (route-9),
+- the static IR drop above and the power it was computed at, at 205.3 mW in all (route-10),
 - any arc of the timing models that passes through an SRAM.
 
 Sign-off
 --------
 
-Route-9 is not signed off. Its recording run (``signoff run signoff/ces_top.toml --record``, in a fresh clone at
-7c0002f) passed 28 checks and failed electrical on one scan net at ss and tt: the hold delay cell ``hold19818`` drives
-the scan input of ``u_reassembler/line_data[3][52]`` around the ``g_jitter[1].u_hi`` macro, 2.85 ns of slew against
-1.5 and 190.6 fF against 100.7 at ss. The net carries only the scan path, which ``scan_en`` at 0 keeps out of
-functional operation. The four-state reset check of the final netlist also fails (``runs/18_mended_rtl.rst``). Both
-stand in ``signoff/pending``. The setup margin is thin: +0.0043 ns at ss. The figures that rest on the SRAMs'
-typical-only view (above) are estimates, whatever the verdict.
+Route-10 is not signed off. Its recording run (``signoff run signoff/ces_top.toml --record``, in a fresh clone at
+e23ff70) passed 26 checks and failed three, each now in ``signoff/pending``:
+
+- setup at ss: -0.0867 ns on 18 of 24,610 endpoints, from the reassembler's finish event to the playout's slot
+  states and slot-gate enables. A chip team that uses route-10 as it stands meets 77.76 MHz at tt and ff (+1.44 and
+  +1.92 ns) but not at the slow corner.
+- port-register skew at ss: ``u_reassembler/jitter_write_data[163]``, a ``psn_in_data`` port register, arrives
+  0.680 ns after the mean of 5.16 ns (limit 0.5); at tt and ff the skew is 0.440 and 0.289 ns. The budgets count
+  from that mean, so at ss this register takes its input 0.18 ns later than the limit allows, which the neighbor's
+  hold margin must cover.
+- the load on ``dout0[18]`` of ``u_acr_state``: 32.44 fF at ss against the macro's 27.56.
+
+The four-state reset check passes on every netlist of route-10. The figures that rest on the SRAMs' typical-only
+view (above) are estimates, whatever the verdict.
 
 Release 1.0 (route-8) is signed off, with SIGNOFF PASS from its release run at c0b3b19 (``runs/releases.rst``). It
 strobes a frequency word for a packet that an enable's clear drops in the cycle after its last beat, and the present

@@ -32,6 +32,14 @@ Route-9 (RTL 43f23ea, the four defects mended and ECO 1 in ``rtl/``) is not a re
 SIGNOFF FAIL on one scan net's slew and load, and the four-state reset check of its netlist fails, both listed in
 ``signoff/pending`` (record 18). Its hand-off views were built by ``make handoff`` in the clone that made it.
 
+Route-10
+--------
+
+Route-10 (RTL 2cfa0cb, route-9's RTL with the bank resets) is not a release: its recording run ended SIGNOFF FAIL on
+setup at ss (-0.0867 ns on 18 endpoints), port-register skew at ss on one register (0.680 ns) and the load of one
+SRAM output (32.44 fF against 27.56), all three listed in ``signoff/pending`` (record 19). With the list in force the
+three checks read open. Its hand-off views were built by ``make handoff`` in the clone that made it.
+
 Known weaknesses
 ----------------
 
@@ -51,11 +59,14 @@ Found by tests, proofs or reasoning and left as they are:
   route-7). ``post_cts.tcl`` joins it to the nearest gate's clock net.
 - The routed databases fail the placement check with padding (on route-4, two tie cells whose one-site padding is
   short). The ECO rounds then check placement without padding, which passes, and routing and DRC pass.
-- The setup margin at sign-off is thin: +0.0017 ns at ss on route-8, +0.0043 ns on route-9. A change anywhere
-  upstream of the ECO stage can reopen it, and the ECO rounds then have to close it.
-- The post-route cleanup routes the nets of the last round's markers again without repairing them afterwards
-  (route-9: one scan net left at 2.85 ns of slew at ss). A drivers step that repaired it stopped in
-  ``repair_antennas`` on signal 11 and was dropped.
+- The setup margin at sign-off is thin or negative: +0.0017 ns at ss on route-8, +0.0043 ns on route-9, -0.0867 ns on
+  route-10. A change anywhere upstream of the ECO stage can reopen it, and the ECO rounds then have to close it. On
+  route-10 each round's routed result fell 0.13 to 0.44 ns short of what its repair read, for a reason not found.
+- ``repair_antennas`` stops on signal 11 in ``RepairAntennas::setDiodeLoc`` after the cleanup and after the drivers
+  step (route-9 and route-10). Those two steps leave antennas to ``flow/scripts/route_antennas.tcl``, which puts one
+  diode beside each pin over the ratio; it has no ratio margin of its own and took two rounds for one net.
+- No step after round 2 moves clock leaves for port-register skew, so a port register that is late after the later
+  rounds (route-10: one at 0.680 ns at ss) shows only at sign-off.
 - ``scan_en`` is held at 0 in sign-off's func mode and timed in shift. Left free in func, its paths make every scan
   flop a port register, and the 0.5 ns port-skew limit would then bind the whole tree (1.217 ns at ss on the first
   route-9 run).

@@ -81,6 +81,7 @@ utilization of the core, or the cell count without taps.
    cts-8           43f23ea   clock tree repair   -14.49    --         --          --    --        --   scan_en free, budget against clk_core alone; stopped on the pclk chain's pair (record 18)
    route-9a        43f23ea   ECO round 3         -0.432    -9.14      77          -0.036 0         64   scan_en free in func: 13,209 port registers, 73 leaves moved; RSZ-0074 in round 3 (record 18)
    route-9         43f23ea   GDS, signoff        0.004     --         0           0.052 0         0    rounds, marker cleanup; SIGNOFF FAIL on one scan net's slew (listed, record 18)
+   route-10        2cfa0cb   GDS, signoff        -0.087    -0.754     18          0.051 0         0    six rounds, cleanup, drivers and antenna steps; SIGNOFF FAIL, three misses listed (record 19)
    ==============  ========  ==================  ========  =========  ==========  ====  ========  ===  ===================
 
 Records:
@@ -103,4 +104,6 @@ Records:
 - ``16_eco_buffers.rst``: the last misses' causes, the ECO buffers and port-register leaves, route-7e4 and route-8.
 - ``17_eco_1.rst``: ECO 1 on release 1.0, its failing bench case, the trials of the ECO stage, and eco1-a.
 - ``18_mended_rtl.rst``: four RTL defects and their cases, SRAM pin slew, ``scan_en`` timing and its tree, route-9.
+- ``19_bank_resets.rst``: the source of the unknown ``psn_out_valid`` and the bank resets, the drivers and antenna
+  steps after the cleanup, six ECO rounds, route-10.
 - ``releases.rst``: the runs behind each release, and the known weaknesses.
