@@ -5,7 +5,7 @@ Release 1.0 sends the ACR frequency word of a packet whose circuit is cleared by
 packet's last beat, although it counts that packet in RX_DROPPED. The specification drops such a packet with no
 effect on the ACR (Egress pipeline), so the NCO bank of the neighbor takes a word from a packet that the block itself
 counts as dropped. ECO 1 corrected this on release 1.0's signed-off layout. Its change is now part of ``rtl/``, and
-the present layout (route-9) is built from ``rtl/`` by the whole flow, so the ECO stage below is no longer part of
+the present layout (route-10) is built from ``rtl/`` by the whole flow, so the ECO stage below is no longer part of
 ``make`` or CI. Its scripts and patches stay in ``eco/``, ``eco.mk`` and ``flow/scripts/eco_*.tcl``, and they run at
 commit f31ddb8, where the Makefile includes ``eco.mk`` and ``rtl/`` is release 1.0's.
 

@@ -163,8 +163,8 @@ against half the ``clk_core`` period once the tree is built, so the path from th
 stay short: a binary tree with its buffers at the clusters' centres missed by 2.17 ns at ss on
 placement parasitics, this one by 0.02 ns (record 18). Until the tree is built the flow holds ``scan_en`` at 0
 (``CES_HOLD_SCAN_EN``); ``post_cts.tcl`` then lets it free and repairs setup, hold, slew and load on it, and the
-post-route ECO stage does the same. On route-9 the tree reached 13,242 pins, 2,794 of them clock gates, through 2,017
-buffers.
+post-route ECO stage does the same. On route-10 the tree reached 13,584 pins, 3,136 of them clock gates, through 2,021
+buffers (route-9: 13,242, 2,794 and 2,017).
 
 Clock tree
 ----------

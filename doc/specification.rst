@@ -26,7 +26,7 @@ route-10, RTL 2cfa0cb, the flow's settings; 60,251 for RTL 43f23ea at run route-
 c9eb705 at run place-8). The locked limits carry 76,000 cells as the planned figure, twice the first planned 38,000
 and 1.24 times the corrected count.
 Sign-off's size check allows 1.5 times that figure (114,000 logic cells, buffers and ties aside) in the synthesized
-netlist, which held 56,573 at route-9.
+netlist, which held 57,669 at route-10.
 
 ==========================  ==============  ============  ==========================================================
 Unit                        Plan (cells)    Synthesis     Main cost
