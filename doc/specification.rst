@@ -262,12 +262,15 @@ Resets
 uses a synchronous reset because the list has no flop with an asynchronous set or reset. After a core reset a counter
 sweeps the 256 rows of the context and ACR memories with zeros, and the core is ready when it ends.
 
-Per-circuit state that is read before a circuit first loads it is cleared at the core reset, even where the RTL
+Per-circuit state that is read before a circuit first loads it is cleared to 0 at the core reset, even where the RTL
 selects a fixed value in its place on first use: the segmenter's byte position, timeslot, half and dropping flag,
 and the playout's turn state. A mapped netlist need not keep such a select ahead of the old value, and the four-state
-reset check of the netlist then sees the unknown on ``psn_out_valid``. The other clock-gated per-circuit banks (the
-playout's slot states, sequence, word and mode, the segmenter's sequence and stamp, and the configuration banks of
-``ces_regs``) load reset values through gates that the core reset opens. The segmenter's per-half header copies have
+reset check of the netlist then sees the unknown on ``psn_out_valid``. The other clock-gated per-circuit banks load
+reset values through gates that the core reset opens: the playout's slot states take empty, its sequence, slot and
+word 0, its mode idle and its fresh flag 0; the segmenter's sequence takes 0; the configuration banks of ``ces_regs``
+take the register map's reset values (enable 0, one timeslot, one frame, payload type 0, idle pattern 0xFF, target 1)
+and a payload size, word count and slot count of 0. The segmenter's stamp takes the cycle counter when its circuit is
+enabled, as the interface note states, before the circuit's first packet. The segmenter's per-half header copies have
 no reset; they feed only header data, and a half's copy is loaded when the half starts to fill.
 
 The minimum lengths in the interface note follow from what each reset must clear. ``rst_n`` must reach every core flop
